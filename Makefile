@@ -17,16 +17,18 @@ YOSYS    := yosys -c
 export DESIGN FLOW_BUILD THREADS RTL_FILES
 export TMPDIR = /tmp
 export SYNTH_PERIOD_PS ABC_DRIVER_CELL ABC_LOAD_FF
-export CORE_UTILIZATION DIE_ASPECT NOTCH_FRACTION CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO
+export CORE_UTILIZATION DIE_ASPECT DIE_WIDTH DIE_HEIGHT NOTCH_FRACTION CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO
 export CORRIDOR_WIDTH CHANNEL_HEIGHT PIN_PITCH_TRACKS PIN_LENGTH
 export SCAN_CHAINS_CORE SCAN_CHAINS_SWITCH
 export PLACE_DENSITY PLACE_TIMING_DRIVEN PLACE_REPAIR_TIMING PLACE_SETUP_MARGIN
+export ROUTE_THREADS
 
 SDC_FUNC  := constraints/situla_idd_func.sdc
 SDC_SHIFT := constraints/situla_idd_shift.sdc
 
-.PHONY: all synth floorplan scan pdn place_global place_detail place check_floorplan ci clean FORCE
-all: place
+.PHONY: all synth floorplan scan pdn place_global place_detail place cts route_global route_detail eco final views
+.PHONY: check_floorplan check_routed check_routed_faults clock_report signoff ci clean FORCE
+all: views
 
 # ==========================================================================
 # Content stamps
@@ -37,6 +39,7 @@ all: place
 # alone reruns nothing.
 YOSYS_VERSION    = $(shell yosys -V)
 OPENROAD_VERSION = $(shell openroad -version)
+KLAYOUT_VERSION  = $(shell klayout -b -v)
 
 # stamp NAME, FILES, SETTINGS
 define stamp
@@ -68,7 +71,7 @@ $(eval $(call stamp,1_synth,$(RTL_FILES) flow/synth.tcl,DESIGN SYNTH_PERIOD_PS A
 $(B)/1_synth.v: $(B)/stamps/1_synth.sum
 	$(call run,1_synth,$(YOSYS) flow/synth.tcl)
 
-$(eval $(call stamp,2_floorplan,$(B)/1_synth.v $(SETUP) flow/floorplan.tcl flow/pin_order.cfg,CORE_UTILIZATION DIE_ASPECT NOTCH_FRACTION CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO CORRIDOR_WIDTH CHANNEL_HEIGHT PIN_PITCH_TRACKS PIN_LENGTH OPENROAD_VERSION))
+$(eval $(call stamp,2_floorplan,$(B)/1_synth.v $(SETUP) flow/floorplan.tcl flow/pin_order.cfg,CORE_UTILIZATION DIE_ASPECT NOTCH_FRACTION CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO CORRIDOR_WIDTH CHANNEL_HEIGHT PIN_PITCH_TRACKS PIN_LENGTH DIE_WIDTH DIE_HEIGHT OPENROAD_VERSION))
 $(B)/2_floorplan.odb: $(B)/stamps/2_floorplan.sum
 	$(call run,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
 
@@ -88,6 +91,30 @@ $(eval $(call stamp,6_dpl,$(B)/5_gpl.odb $(SETUP) flow/place_detail.tcl $(SDC_FU
 $(B)/6_dpl.odb: $(B)/stamps/6_dpl.sum
 	$(call run,6_dpl,$(OPENROAD) flow/place_detail.tcl)
 
+$(eval $(call stamp,7_cts,$(B)/6_dpl.odb $(SETUP) flow/cts.tcl $(SDC_FUNC),OPENROAD_VERSION))
+$(B)/7_cts.odb: $(B)/stamps/7_cts.sum
+	$(call run,7_cts,$(OPENROAD) flow/cts.tcl)
+
+$(eval $(call stamp,8_grt,$(B)/7_cts.odb $(SETUP) flow/route_global.tcl $(SDC_FUNC),OPENROAD_VERSION))
+$(B)/8_grt.odb: $(B)/stamps/8_grt.sum
+	$(call run,8_grt,$(OPENROAD) flow/route_global.tcl)
+
+$(eval $(call stamp,9_drt,$(B)/8_grt.odb $(SETUP) flow/route_detail.tcl $(SDC_FUNC),ROUTE_THREADS OPENROAD_VERSION))
+$(B)/9_drt.odb: $(B)/stamps/9_drt.sum
+	$(call run,9_drt,$(OPENROAD) flow/route_detail.tcl)
+
+$(eval $(call stamp,9_eco,$(B)/9_drt.odb $(SETUP) flow/eco.tcl $(SDC_FUNC),ROUTE_THREADS OPENROAD_VERSION))
+$(B)/9_eco.odb: $(B)/stamps/9_eco.sum
+	$(call run,9_eco,$(OPENROAD) flow/eco.tcl)
+
+$(eval $(call stamp,10_final,$(B)/9_eco.odb $(SETUP) flow/finish.tcl,OPENROAD_VERSION KLAYOUT_VERSION))
+$(B)/final.odb: $(B)/stamps/10_final.sum
+	$(call run,10_final,$(OPENROAD) flow/finish.tcl)
+
+$(eval $(call stamp,views,$(B)/final.odb $(SETUP) flow/views.tcl $(SDC_FUNC),OPENROAD_VERSION))
+$(B)/views/$(DESIGN).lef: $(B)/stamps/views.sum
+	$(call run,views,$(OPENROAD) flow/views.tcl)
+
 synth:        $(B)/1_synth.v
 floorplan:    $(B)/2_floorplan.odb
 scan:         $(B)/3_scan.odb
@@ -95,6 +122,12 @@ pdn:          $(B)/4_pdn.odb
 place_global: $(B)/5_gpl.odb
 place_detail: $(B)/6_dpl.odb
 place:        place_detail
+cts:          $(B)/7_cts.odb
+route_global: $(B)/8_grt.odb
+route_detail: $(B)/9_drt.odb
+eco:          $(B)/9_eco.odb
+final:        $(B)/final.odb
+views:        $(B)/views/$(DESIGN).lef
 
 # ==========================================================================
 # Checks
@@ -104,6 +137,36 @@ place:        place_detail
 CHECK_STAGE ?= 6_dpl
 check_floorplan: $(B)/$(CHECK_STAGE).odb
 	$(call run,check_floorplan,env CHECK_DB=$(B)/$(CHECK_STAGE).odb $(OPENROAD) scripts/check_floorplan.tcl)
+
+# Payload rules on the routed design, and the tree's own figures
+check_routed: $(B)/final.odb
+	$(call run,check_routed,env CHECK_DB=$(B)/final.odb $(OPENROAD) scripts/check_routed.tcl)
+
+clock_report: $(B)/final.odb
+	$(call run,clock_report,env CLOCK_DB=$(B)/final.odb CLOCK_PARASITICS=slow_1p08V_125C=$(B)/9_eco.spef,fast_1p32V_m40C=$(B)/9_eco.spef CLOCK_REPORT=$(B)/reports/10_clock.rpt $(OPENROAD) scripts/clock_report.tcl)
+
+# Each routed check once more on a copy with one planted fault, which it
+# must report
+check_routed_faults: $(B)/final.odb
+	$(call run,check_routed_faults,env CHECK_DB=$(B)/final.odb $(OPENROAD) scripts/check_routed_faults.tcl)
+
+# ==========================================================================
+# Sign-off
+# ==========================================================================
+
+# The whole flow to GDS and the hand-off views, the sign-off run and the
+# project's own checks. Every step runs even when an earlier one fails, and
+# the target fails at the end if any did.
+SIGNOFF_RECORD ?=
+signoff: views
+	@failed=0; \
+	signoff run signoff/situla_idd.toml -D build=$(B) -j $(THREADS) --out $(B)/signoff $(if $(SIGNOFF_RECORD),--record) || failed=1; \
+	$(MAKE) --no-print-directory check_routed || failed=1; \
+	$(MAKE) --no-print-directory check_routed_faults || failed=1; \
+	$(MAKE) --no-print-directory clock_report || failed=1; \
+	python3 scripts/scan_shift.py --odb $(B)/final.odb || failed=1; \
+	scripts/xcheck.sh || failed=1; \
+	exit $$failed
 
 # ==========================================================================
 # Continuous integration

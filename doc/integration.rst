@@ -13,17 +13,18 @@ Situla-IDD Integration Notes
 
 Situla-IDD is delivered as one hard block, ``situla_idd``, placed four times on the chip, once
 per carrier group. It is a 1.6:1 rectangle with a notch at its north-east corner, and holds ten
-SRAM macros and the standard cells flat. The outline is provisional until RTL freeze. In run
-r03 (commit 407404f) it is 2,407.20 x 1,504.44 um with a notch of 481.44 x 302.40 um, and the
-Situla-IDD Specification, section 8.1, gives the equation that fixes it. Its function and ports
+SRAM macros and the standard cells flat. The outline was fixed at RTL freeze (commit 407404f)
+at 2,407.20 x 1,504.44 um with a notch of 481.44 x 302.40 um, and the Situla-IDD
+Specification, section 8.1, gives the equation that fixed it. Its function and ports
 are given in the Situla-IDD Interface Specification.
 
 2. Deliverables
 ===============
 
 The block is handed over as the views of the following table. Each view is built by make from
-the routed database, from a clean checkout with the installed tools and the kit. None of them
-exists yet, because the design has not been routed.
+the routed database, from a clean checkout with the installed tools and the kit. ``make views``
+writes them into ``build/flow/views/``, and ``make final`` writes the GDS as
+``build/flow/final.gds``.
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +83,7 @@ track must be 0.20 um wide, the Metal5 minimum, because the block's Metal5 strap
 the spacing to a wire of that width.
 
 The notch at the north-east corner is one fifth of the block's width by one fifth of its height,
-481.44 x 302.40 um on the r03 outline. It is kept for the chip's process and temperature
+481.44 x 302.40 um on the frozen outline. It is kept for the chip's process and temperature
 monitor and holds no cell, wire, via or grid shape of the block on any layer.
 
 5. Clocks and Resets

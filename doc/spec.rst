@@ -823,10 +823,13 @@ the die width and height, moved down onto the site and row grid. The script repo
 utilization over the rounded core less the notch, which moves off 52% by a small amount in
 either direction.
 
-The outline is provisional until RTL freeze, when the equation is applied to the frozen netlist
-and the outline joins the locked limits. Run r03, at commit 407404f with PHASE_STATES = 8, gave
-the figures of the following table. The area at placement start exceeds the synthesized area by
-the scan flops and the tie cells that the flow adds before placement.
+The RTL is frozen at commit 407404f, with PHASE_STATES = 8, and the outline is fixed by applying
+the equation to that netlist. The following table gives the figures, which run r03 measured. The
+area at placement start exceeds the synthesized area by the scan flops and the tie cells that the
+flow adds before placement. ``flow/config.mk`` holds the frozen die as ``DIE_WIDTH`` and
+``DIE_HEIGHT``, and the floorplan is built at that outline from then on. The floorplan check
+still requires the utilization at placement start to lie within 0.5 points of 52%, so an RTL
+change that moves the cell area further than that fails it.
 
 .. list-table::
    :header-rows: 1
@@ -887,7 +890,7 @@ contexts are alike.
      - ``u_sym1``, ``u_dex1``, ``u_xdd1``, ``u_xdi1``
 
 Every macro has a halo of 20 um. The north inner row's top lies 20 um below the notch, and the
-channel between it and the north outer row (123.5 um on the r03 outline, 100 um at least) holds
+channel between it and the north outer row (123.5 um on the frozen outline, 100 um at least) holds
 the metric stores' capture registers. The metric store buses reach the engines through corridors
 of 70.08 um (70 um rounded up to whole sites) between the north inner macros, under ``u_fmd``
 and ``u_fmc``, which hard placement blockages keep free of cells. The gaps of the south row carry

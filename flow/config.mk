@@ -23,6 +23,12 @@ CORE_UTILIZATION    = 52
 DIE_ASPECT          = 1.6
 NOTCH_FRACTION      = 0.2
 
+# Outline frozen at RTL freeze, from 52% utilization of the frozen netlist
+# (doc/spec.rst, section Outline). Left empty, the floorplan derives the die
+# from CORE_UTILIZATION instead.
+DIE_WIDTH           = 2407.20
+DIE_HEIGHT          = 1504.44
+
 # The margins are whole numbers of sites (0.48 um) in x and of rows
 # (3.78 um, nine Metal5 tracks) in y, so that every track grid, and with it
 # the reserved Metal5 tracks, starts at the core origin.
@@ -54,3 +60,11 @@ PLACE_DENSITY       = 0.70
 PLACE_TIMING_DRIVEN = 1
 PLACE_REPAIR_TIMING = 1
 PLACE_SETUP_MARGIN  = 0.0
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+# The detailed router's result depends on its thread count, so the count is
+# a setting of the flow and not of the machine.
+ROUTE_THREADS       = 8

@@ -82,6 +82,35 @@ clock_tree_synthesis \
     -apply_ndr none \
     -repair_clock_nets
 
+# Fanout limit at the tree tops
+# On the small clk_sw tree the builder drives all 16 buffers of the top
+# level from its root. A clock buffer with more than 8 loads gets them split
+# into groups of 8 by position, each group behind a buffer at its centre.
+set fanout_limit 8
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $y $x [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    }
+    if {[llength $loads] <= $fanout_limit} continue
+    set loads [lsort -integer -index 0 $loads]
+    set group 0
+    for {set first 0} {$first < [llength $loads]} {incr first $fanout_limit} {
+        set members [lrange $loads $first [expr {$first + $fanout_limit - 1}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / [llength $members]}]
+        insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] \
+            -load_pins [lmap member $members {lindex $member 2}] -location [list [um $x] [um $y]] \
+            -buffer_name [$inst getName]_split$group -net_name [$net getName]_split$group
+        incr group
+    }
+    puts "clock fanout: [$inst getName] drove [llength $loads] loads, now $group buffers"
+}
+
 # ==========================================================================
 # Root buffer
 # ==========================================================================

@@ -103,6 +103,19 @@ set core_height [snap_nearest [expr {$high - 2 * $margin_y}] $row_height]
 set die_height  [expr {$core_height + 2 * $margin_y}]
 set core_width  [snap_nearest [expr {$aspect * $die_height - 2 * $margin_x}] $site_width]
 set die_width   [expr {$core_width + 2 * $margin_x}]
+puts [format "outline: %.2f x %.2f um die from %.1f%% utilization" $die_width $die_height $::env(CORE_UTILIZATION)]
+
+# Frozen outline
+if {[info exists ::env(DIE_WIDTH)] && $::env(DIE_WIDTH) ne ""} {
+    set core_height [snap_nearest [expr {$::env(DIE_HEIGHT) - 2 * $margin_y}] $row_height]
+    set die_height  [expr {$core_height + 2 * $margin_y}]
+    set core_width  [snap_nearest [expr {$::env(DIE_WIDTH) - 2 * $margin_x}] $site_width]
+    set die_width   [expr {$core_width + 2 * $margin_x}]
+    if {abs($die_width - $::env(DIE_WIDTH)) > 0.001 || abs($die_height - $::env(DIE_HEIGHT)) > 0.001} {
+        error "floorplan: the frozen outline is off the row and site grid"
+    }
+    puts [format "outline: %.2f x %.2f um die, frozen" $die_width $die_height]
+}
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \

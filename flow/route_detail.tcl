@@ -28,10 +28,18 @@ set route_options [list \
     -verbose 1]
 detailed_route {*}$route_options
 
-# Antennas left by the router get diodes and a reroute of their nets
+# Routed checkpoint ahead of the antenna rounds, which move cells
+write_db $build_dir/9_drt_routed.odb
+
+# Antennas left by the router get diodes. The diodes are placed again with
+# the padding in force, because the router's repair legalizes them beside
+# padded cells, and their nets are routed once more.
+set antenna_rounds 0
 for {set round 1} {$round <= 3} {incr round} {
-    if {![check_antennas]} break
-    repair_antennas sg13g2_antennanp -iterations 1
+    if {[check_antennas] == 0} break
+    incr antenna_rounds
+    repair_antennas -iterations 1
+    detailed_placement
     check_placement
     detailed_route {*}$route_options
 }
@@ -56,7 +64,7 @@ proc marker_count {path} {
 set routed [design_is_routed]
 set violations [marker_count $report_dir/9_route_drc.rpt]
 set antennas [check_antennas]
-puts "summary: routed $routed, $violations router violations, $antennas antenna violations, $route_threads threads"
+puts "summary: routed $routed, $violations router violations, $antennas antenna violations after $antenna_rounds rounds, $route_threads threads"
 if {!$routed || $violations > 0} {
     error "route_detail: routed $routed, $violations router violations"
 }

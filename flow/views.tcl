@@ -41,8 +41,11 @@ if {[info exists ::env(VIEW_CORNER)]} {
     # would otherwise count into every arc.
     set_drive 0 [all_inputs]
 
+    # The extractor annotates the database only, so the timer reads its
+    # result back from the SPEF.
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
     write_spef $views_dir/${design}_$corner.spef
+    read_spef $views_dir/${design}_$corner.spef
     write_timing_model -library_name ${design}_$corner -cell_name $design \
         $views_dir/${design}_$corner.lib
     puts "summary: $corner Liberty and SPEF written"
@@ -184,7 +187,8 @@ file delete $raw_lef
 puts "summary: LEF with $written obstruction rectangles from $removed, netlist and SDC in $views_dir"
 
 # Timing views, a session for each corner
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 foreach corner {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C} {
     exec env VIEW_CORNER=$corner FLOW_BUILD=$build_dir \
-        openroad -exit -no_init -threads [ord::get_thread_count] flow/views.tcl >@ stdout 2>@ stderr
+        openroad -exit -no_init -threads $threads flow/views.tcl >@ stdout 2>@ stderr
 }

@@ -175,8 +175,9 @@ proc pin_boxes {net} {
     }
     foreach bterm [$net getBTerms] {
         foreach pin [$bterm getBPins] {
-            set box [$pin getBBox]
-            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            foreach box [$pin getBoxes] {
+                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
         }
     }
     return $boxes
@@ -348,9 +349,10 @@ dict for {name shapes} $all_shapes {
 }
 foreach bterm [$block getBTerms] {
     foreach pin [$bterm getBPins] {
-        set box [$pin getBBox]
-        if {[overlaps [$box xMin] [$box yMin] [$box xMax] [$box yMax] $nx0 $ny0 $nx1 $ny1]} {
-            dict set inside_nets [$bterm getName] 1
+        foreach box [$pin getBoxes] {
+            if {[overlaps [$box xMin] [$box yMin] [$box xMax] [$box yMax] $nx0 $ny0 $nx1 $ny1]} {
+                dict set inside_nets [$bterm getName] 1
+            }
         }
     }
 }

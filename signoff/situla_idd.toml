@@ -3,16 +3,17 @@
 # Sign-off configuration of the situla_idd block
 # ==========================================================================
 
-include = "signoff/situla_idd.limits.toml"
+include = ["signoff/situla_idd.limits.toml", "signoff/situla_idd.sources.toml"]
 design  = "design.json"
 
 [vars]
+build    = "build/flow"
 sram_lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib"
 
 [files]
-synth = "build/flow/1_synth.v"
-odb   = "build/flow/final.odb"
-gds   = "build/flow/final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/final.odb"
+gds   = "$build/final.gds"
 
 # --------------------------------------------------------------------------
 # Kit SRAM macros
@@ -59,6 +60,7 @@ reason = "scan chains are stitched after synthesis, so the RTL ties scan_out low
 # Power
 # --------------------------------------------------------------------------
 
+# Feed points at the chip's TopMetal2 crossings are in the sources file
 [power]
 workload = "test=workload"
 from_ns  = "window_start_ns"
@@ -69,14 +71,8 @@ to_ns    = "window_end_ns"
 # --------------------------------------------------------------------------
 
 # Reset ports
-# In the shift mode the reset synchronizers are bypassed by the ports, so the
-# ports reach the flops directly there.
-[[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_sw_n"]
-modes  = ["shift"]
-reason = "in test mode the reset ports bypass reset_sync and are held inactive during shift"
-
+# The shift mode only shifts the chains, with both resets held inactive, so
+# the reset ports need an entry in the functional mode alone.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_sw_n"]

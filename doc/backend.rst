@@ -1,0 +1,300 @@
+..
+   ==========================================================================
+   backend.rst
+   Clock trees, routing, finishing and routed checks
+   ==========================================================================
+
+=====================================
+Situla-IDD Back End
+=====================================
+
+1. Clock Trees
+==============
+
+``flow/cts.tcl`` builds the trees of ``clk_core`` and ``clk_sw`` on the placed database and
+repairs timing against the built tree. One root buffer (``sg13g2_buf_16``) is inserted on the
+``clk_core`` port net at the centre of the band between the south macro row and the north
+inner row, found from the macro positions. It drives three branches, which the following
+table describes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Branch
+     - Sinks
+     - Built by
+   * - Registers
+     - 1,946 ungated registers of ``clk_core``
+     - the tree builder, H-tree with clusters of 8
+   * - Clock gates
+     - ``u_cg_det`` (1,360 registers) and ``u_cg_dec`` (1,859 registers)
+     - the tree builder, one tree behind each gate, balanced to the register branch
+   * - SRAM
+     - the 12 clock pins of the ten macros (the two-port macros have two each)
+     - the script: one ``sg13g2_buf_8`` at each macro's pins, one ``sg13g2_buf_16`` trunk
+       for the south row and one for the two north rows
+
+The tree builder would place the SRAMs on a macro tree balanced to the registers. Their clock
+pins are therefore disconnected while the register trees are built and connected to the SRAM
+branch afterwards. The SRAM branch must lead the register mean by about 1.0 ns at the slow
+corner, because the kit's SRAM input hold reaches 1.05 ns there. The script measures the
+offset and adds ``sg13g2_buf_16`` stages ahead of the SRAM trunks while the offset exceeds
+1.10 ns, or into the register trunk while it is below 0.95 ns. An offset outside 0.90 to
+1.20 ns stops the flow.
+
+The tree builder settings follow in the next table. Liberty's fanout limit of 8 binds the
+clock nets too, so the leaf clusters hold 8 sinks at most.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Setting
+     - Value
+     - Reason
+   * - Buffers
+     - ``sg13g2_buf_8``, ``sg13g2_buf_16``
+     - ``sg13g2_buf_16`` alone took 1,132 buffers of 51,300 um2 in a trial
+   * - Leaf cluster size and diameter
+     - 8, 60 um
+     - fanout limit of 8
+   * - Leaf buffer
+     - ``sg13g2_buf_8``
+     -
+   * - Distance between buffers
+     - 200 um
+     - 100 um gave 12 to 13 buffers from the port to a register in a trial
+   * - Dummy loads
+     - none
+     - every cell serves the function
+   * - Non-default rule
+     - none
+     - the layer restriction of section 3 applies instead
+   * - Clock wire estimate
+     - Metal4 and Metal5 average
+     - the platform's clock wire value is about four times their resistance
+
+``clk_sw`` gets a tree of its own from the same settings. After the trees the SDC is read
+again with ``::clock_tree_built`` set, so that the port budgets count from the mean clock
+arrival. Setup is repaired with a margin of 0.2 ns, chained single-fanout rebuffer cells are
+removed, setup is repaired again, and hold is repaired with a margin of 0.05 ns at both
+corners (the fast corner with the SRAM view at -55 C). ``scan_en`` is left free during repair
+so that the shift paths get hold repair. Detailed placement runs with the padding in force.
+
+``scripts/clock_report.tcl`` measures the tree on a stage database. Arrivals are the mean of
+early and late, as the port budgets use them. The figures below were measured on
+``7_cts.odb`` of run b01 (placement r03) with placement parasitics and the clock wire
+estimated on Metal4 and Metal5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Slow
+     - Fast
+     - Limit
+   * - ``clk_core`` insertion, min / mean / max
+     - 1.657 / 1.828 / 1.974 ns
+     - 0.783 / 0.866 / 1.001 ns
+     -
+   * - ``clk_core`` skew over 5,165 registers
+     - 0.317 ns
+     - 0.219 ns
+     -
+   * - ``clk_core`` branch means: registers / ``u_cg_dec`` / ``u_cg_det``
+     - 1.848 / 1.834 / 1.790 ns
+     - 0.891 / 0.858 / 0.839 ns
+     -
+   * - ``clk_core`` port registers (90), farthest from the mean
+     - 0.100 ns
+     - 0.038 ns
+     - 0.5 ns
+   * - ``clk_sw`` insertion mean, skew over 66 registers
+     - 0.397 ns, 0.030 ns
+     - 0.179 ns, 0.032 ns
+     -
+   * - ``clk_sw`` port registers (48), farthest from the mean
+     - 0.015 ns
+     - 0.016 ns
+     - 0.5 ns
+   * - SRAM branch offset below the register mean, min / mean / max
+     - 0.893 / 0.971 / 1.031 ns
+     - 0.388 / 0.454 / 0.496 ns
+     - about 1.0 ns at slow
+   * - Worst register clock pin slew, any corner
+     - 0.179 ns
+     -
+     - 0.150 ns at typical
+
+The tree holds 1,079 clock buffers of 32,157 um2. One SRAM trunk stage was added.
+
+2. Post-Tree Timing
+===================
+
+The following table gives the timing of run b01 after the tree, with placement parasitics.
+``scan_en`` and ``test_mode`` are held at 0 for the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Slow
+     - Fast
+   * - Setup WNS, TNS
+     - +0.200 ns, 0
+     - +3.179 ns
+   * - Hold WNS
+     - +0.172 ns
+     - +0.045 ns
+   * - SRAM read setup (DOUT to capture register)
+     - +1.629 ns
+     -
+   * - SRAM write setup (register to SRAM input)
+     - +5.045 ns
+     -
+   * - SRAM input hold
+     - +0.167 ns
+     - +0.054 ns
+
+The SRAM read figures come from the tree of the same floorplan before repair (the early
+branch at 0.98 ns). The fast figures on SRAM paths rest on the SRAM view at -55 C.
+
+3. Routing
+==========
+
+``flow/route_global.tcl`` routes signals on Metal2 to Metal5 and the non-leaf clock nets on
+Metal4 and Metal5 (``set_routing_layers -clock``, which the global router applies to every
+clock net that clocks no register). The reserved Metal5 tracks and the notch are obstructions
+in the floorplan database and stay in force. The capacity kept back per layer is 0.65 on
+Metal2, 0.50 on Metal3 and 0.15 on Metal4 and Metal5. A route with any congested gcell is
+written as ``8_grt_congested.odb`` and stops the flow.
+
+Paths between the band and the channel above the north inner row run through the corridors
+between the macros, so their routes are far longer than the placement estimate (one register
+in the channel drove 0.086 pF by the placement estimate and 0.166 pF routed). The routed
+estimate therefore read 1.44 ns worse than the tree stage. Resistance-aware routing took it
+from -1.237 to -0.831 ns, and one repair round on the routed estimate (setup margin 0.1 ns,
+hold margin 0.05 ns, chained rebuffer cells removed between setup rounds) to -0.229 ns.
+Antennas are repaired on the global route with a ratio margin of 20%.
+
+``flow/route_detail.tcl`` runs the detailed router with its thread count fixed at 8, since its
+result may depend on it. The routed database is kept as ``9_drt_routed.odb`` before the
+antenna rounds. Each round adds diodes, places them again with the padding in force (the
+router's own legalization put 5 of 29 diodes in a padded cell's free site) and routes their
+nets once more.
+
+``flow/eco.tcl`` then times the routed block on extracted parasitics. The extraction runs in a
+session of its own, because it drops the router's patches from the database in memory, and
+its SPEF is read for both corners. Hold is repaired with a margin of 0.05 ns and setup to 0.
+Every net whose pins were added, removed or moved loses its wire, and so does every net on an
+SRAM pin or a port, whose off-grid accesses the router cannot read back (DRT-1010). The
+detailed router then routes those nets with every other wire kept, and antennas get the same
+rounds as above.
+
+The routing figures of run b01 follow in the next table. Extracted figures use the platform's
+single RC rule file for both corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Global route
+     - Detailed route
+     - Routed repair
+   * - Overflow, router violations
+     - 0 gcells
+     - 0 after 8 passes
+     - 0
+   * - Usage Metal2 / Metal3 / Metal4 / Metal5
+     - 36.7 / 34.9 / 13.7 / 15.6%
+     -
+     -
+   * - Wire length
+     - 3,470,875 um
+     - 2,666,466 um
+     -
+   * - Vias
+     -
+     - 396,165
+     - 396,316
+   * - Setup WNS, TNS at slow
+     - -0.229 ns, -3.759 ns
+     - -0.028 ns, -0.028 ns
+     - +0.022 ns, 0
+   * - Hold WNS slow / fast
+     - +0.204 / +0.005 ns
+     - +0.110 / -0.066 ns
+     - +0.222 / +0.039 ns
+   * - Diodes added
+     - 140
+     - 29
+     -
+   * - Run time, peak memory
+     - 1,831 s, 1.52 GB, 4 threads
+     - 2,153 s, 4.15 GB, 8 threads
+     - 898 s, 4.78 GB, 8 threads
+
+The global-route timing is the routed estimate, the others are extracted. The detailed
+route's wire length on Metal2 to Metal5 is 518,030, 727,422, 647,521 and 773,491 um. The
+routed repair inserted 22 hold buffers and resized one cell, and routed 700 changed nets and
+1,259 nets on macro pins and ports again.
+
+The detailed router does not keep every non-leaf clock net on its Metal4 and Metal5 guides.
+Where a Metal5 track of a guide meets the grid's rail-stack pads, it drops to Metal3 under
+them, so 160 of the 269 non-leaf clock nets hold 349 pieces of Metal2 or Metal3 (2,476 um)
+away from their pins, the longest 285.8 um on the ``clk_core`` port net. The routed check of
+section 5 fails on them. Rerouting the non-leaf clock nets alone with the router limited to
+Metal4 and Metal5 did not converge (134 violations, mostly Metal3 shorts at the pin via
+stacks, after three passes and 40 minutes), and is not part of the flow.
+
+4. Finishing
+============
+
+``flow/finish.tcl`` fills the rows with ``sg13g2_fill_*`` only, because the kit's decap cells
+break M1.b beside some cells, connects every supply pin again and fails on any left open. It
+writes ``10_final.odb``, ``final.odb``, ``final.def`` and ``final.v``. The GDS is streamed by
+KLayout from ``final.def`` with the kit's layer map, every LEF named by its full path, and
+the kit's cell and SRAM layouts in place of the abstracts. Pin shapes of the top cell are
+copied to the drawing datatype of their layer, which the kit's Pin rules require under every
+pin.
+
+``flow/views.tcl`` writes the hand-off views into ``views/``: the netlist without fill, the
+SDC as read with the tree built, and the LEF abstract. The reserved Metal5 tracks and the
+notch are taken out of the abstract's obstructions, so every reserved track is open to the
+chip for 0.34 um on each side of its centre (a 0.20 um wire and 0.24 um of spacing), and the
+notch is open on every layer. Liberty and SPEF are written for each corner in a session that
+loads that corner's libraries alone.
+
+5. Routed Checks
+================
+
+``scripts/check_routed.tcl`` reads a routed database (``CHECK_DB``, by default
+``10_final.odb``), prints one line for each check below and exits with 1 when any fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Pass condition
+   * - ``clock_layers``
+     - Every clock net above the last buffer before the flops (traced from the clock ports
+       through buffers and clock gates, clocking no register or SRAM) has its wire on Metal4 or
+       Metal5, vias and pieces of lower metal up to 2 um long within 1 um of a pin aside
+   * - ``reserved_tracks``
+     - Every Metal5 shape of every net, signal, clock and supply, keeps 0.21 um (0.24 um beside
+       a shape at least 0.39 um wide and 1.0 um long) from a 0.20 um wire on each reserved track
+   * - ``padding``
+     - Every cell of a padded master has one free site on each side, a site holding fill or an
+       end cap counting as free
+   * - ``notch``
+     - No cell, wire, via or pin overlaps the keep-out notch
+   * - ``utilization``
+     - The utilization recorded at placement start lies within 0.5 points of 52%
+   * - ``grid``
+     - ``scripts/check_grid.tcl`` traces every rail of both nets to TopMetal1 and passes its
+       other checks

@@ -1,0 +1,180 @@
+# ==========================================================================
+# eco.tcl
+# Timing repair on the routed block's extracted parasitics
+# ==========================================================================
+
+source flow/setup.tcl
+load_stage 9_drt
+
+set ::clock_tree_built 1
+read_constraints constraints/situla_idd_func.sdc
+
+set block [ord::get_db_block]
+apply_padding
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# Extraction drops the router's patches from the database in memory, so it
+# runs in a session of its own that writes a SPEF, and this session reads
+# that SPEF for every corner.
+proc extracted {database name} {
+    set script $::build_dir/$name.extract.tcl
+    set channel [open $script w]
+    puts $channel "read_db $database"
+    puts $channel "extract_parasitics -ext_model_file $::rcx_rules"
+    puts $channel "write_spef $::build_dir/$name.spef"
+    close $channel
+    exec openroad -exit -no_init -threads 4 $script >@ stdout 2>@ stderr
+    foreach corner [dict keys $::corners] {
+        read_spef -corner $corner $::build_dir/$name.spef
+    }
+}
+
+proc worst_slack {delay scene} {
+    set ends [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack]
+    if {[llength $ends] == 0} {
+        return "none"
+    }
+    return [format %.3f [sta::time_sta_ui [[lindex $ends 0] slack]]]
+}
+
+proc slack_line {} {
+    set fields {}
+    foreach corner [dict keys $::corners] {
+        lappend fields "$corner setup [worst_slack max $corner] hold [worst_slack min $corner]"
+    }
+    return [join $fields ", "]
+}
+
+# Pins of every net with their cells' places, to find what a repair touched
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set terms {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend terms "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]"
+        }
+        dict set pins [$net getName] [lsort $terms]
+    }
+    return $pins
+}
+
+# ==========================================================================
+# Extracted timing
+# ==========================================================================
+
+extracted $build_dir/9_drt.odb 9_drt
+set before [slack_line]
+puts "extracted before repair: $before"
+
+# The sign-off's own extraction read up to 0.03 ns worse than this one on
+# the same database, so setup is repaired with a margin of 0.06 ns.
+set setup_margin 0.06
+set hold_margin  0.05
+set setup_ok [expr {[worst_slack max $setup_corner] >= $setup_margin}]
+set hold_ok  1
+foreach corner $hold_corners {
+    if {[worst_slack min $corner] < $hold_margin} {
+        set hold_ok 0
+    }
+}
+set electrical_ok [expr {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
+puts "extracted slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
+
+# ==========================================================================
+# Repair round
+# ==========================================================================
+
+# Fill is taken out, the repair works on the extracted parasitics, and every
+# net whose pins were added, removed or moved loses its wire and is routed
+# again by the detailed router, which keeps every other wire.
+set touched 0
+if {!$setup_ok || !$hold_ok || !$electrical_ok} {
+    global_route -start_incremental
+    remove_fillers
+    set pins_before [net_pins]
+    unset_case_analysis [get_ports scan_en]
+
+    # Long routed nets behind weak drivers break the slew limit
+    repair_design -slew_margin 10 -cap_margin 10
+    if {!$setup_ok} {
+        repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+    }
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    check_placement
+    set_case_analysis 0 [get_ports scan_en]
+
+    set pins_after [net_pins]
+    dict for {name terms} $pins_after {
+        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} continue
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr touched
+    }
+    puts "repair touched $touched nets"
+
+    # The router cannot read back its own accesses to the off-grid SRAM and
+    # port pins (DRT-1010, unsupported non-orthogonal wire), so every net
+    # on a macro pin or a port is routed again too.
+    set fixed_pin_nets 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        set on_fixed [expr {[llength [$net getBTerms]] > 0}]
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set on_fixed 1
+            }
+        }
+        if {$on_fixed} {
+            odb::dbWire_destroy [$net getWire]
+            incr fixed_pin_nets
+        }
+    }
+    puts "nets on macro pins and ports routed again: $fixed_pin_nets"
+
+    global_route -end_incremental -resistance_aware
+    set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
+    set route_options [list -output_drc $report_dir/9_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+    detailed_route {*}$route_options
+
+    # Rerouted nets can break antenna rules again: diodes as in the
+    # detailed-route stage, placed with the padding in force
+    for {set round 1} {$round <= 3} {incr round} {
+        if {[check_antennas] == 0} break
+        repair_antennas -iterations 1
+        detailed_placement
+        check_placement
+        detailed_route {*}$route_options
+    }
+    check_antennas -report_file $report_dir/9_eco_antennas.rpt
+
+}
+save_stage 9_eco
+if {$touched > 0} {
+    extracted $build_dir/9_eco.odb 9_eco
+} else {
+    file copy -force $build_dir/9_drt.spef $build_dir/9_eco.spef
+}
+set after [slack_line]
+puts "extracted after repair: $after"
+
+proc marker_count {path} {
+    if {![file exists $path]} {
+        return 0
+    }
+    set channel [open $path]
+    set count [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+set violations [marker_count $report_dir/9_eco_drc.rpt]
+set antennas [check_antennas]
+puts "summary: $touched nets rerouted, $violations router violations, $antennas antenna violations, extracted $after"
+if {![design_is_routed] || $violations > 0 || $antennas > 0} {
+    error "eco: routed [design_is_routed], $violations router violations, $antennas antenna violations"
+}
