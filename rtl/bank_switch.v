@@ -40,10 +40,8 @@ module bank_switch (
     input  wire        dec_dex_rd_en,
     input  wire [8:0]  dec_dex_rd_addr,
     output wire [31:0] dec_dex_rd_data,
-    input  wire        dec_xdi_rd_en,
     input  wire [8:0]  dec_xdi_rd_addr,
     output wire [31:0] dec_xdi_rd_data,
-    input  wire        dec_xdi_wr_en,
     input  wire [8:0]  dec_xdi_wr_addr,
     input  wire [31:0] dec_xdi_wr_data,
     input  wire        dec_xdd_wr_en,
@@ -91,11 +89,11 @@ module bank_switch (
     input  wire [31:0] xdd1_dout,
 
     // Constituent extrinsic banks, read on port A and written on port B
-    output reg  [1:0]  xdi_rd_en,
+    output wire [1:0]  xdi_rd_en,
     output reg  [8:0]  xdi_rd_addr,
     input  wire [31:0] xdi0_dout,
     input  wire [31:0] xdi1_dout,
-    output reg  [1:0]  xdi_wr_en,
+    output wire [1:0]  xdi_wr_en,
     output reg  [8:0]  xdi_wr_addr,
     output reg  [31:0] xdi_din,
 
@@ -175,8 +173,6 @@ module bank_switch (
             xdd_men   <= 2'b00;
             xdd_wen   <= 2'b00;
             xdd_ren   <= 2'b00;
-            xdi_rd_en <= 2'b00;
-            xdi_wr_en <= 2'b00;
             fmd_men   <= 1'b0;
             fmd_wen   <= 1'b0;
             fmd_ren   <= 1'b0;
@@ -193,8 +189,6 @@ module bank_switch (
             xdd_men   <= xdd_det_rd | xdd_dec_wr | xdd_dec_rd;
             xdd_wen   <= xdd_dec_wr;
             xdd_ren   <= xdd_det_rd | xdd_dec_rd;
-            xdi_rd_en <= dec_owns & {2{dec_xdi_rd_en}};
-            xdi_wr_en <= dec_owns & {2{dec_xdi_wr_en}};
             fmd_men   <= det_fmd_en;
             fmd_wen   <= det_fmd_en & det_fmd_we;
             fmd_ren   <= det_fmd_en & ~det_fmd_we;
@@ -203,6 +197,12 @@ module bank_switch (
             fmc_ren   <= dec_fmc_en & ~dec_fmc_we;
         end
     end
+
+    // The decoder reads its internal extrinsics with the detector extrinsics
+    // of the same couple and writes them with the exchange words, so the
+    // constituent banks share those enable registers.
+    assign xdi_rd_en = dex_ren;
+    assign xdi_wr_en = xdd_wen;
 
     // One address register per bank, and one data register per bank pair,
     // since each pair has a single writer

@@ -21,10 +21,8 @@ module decoder (
     output wire [8:0]  dex_rd_addr,
     input  wire [31:0] dex_rd_data,
 
-    output wire        xdi_rd_en,
     output wire [8:0]  xdi_rd_addr,
     input  wire [31:0] xdi_rd_data,
-    output wire        xdi_wr_en,
     output reg  [8:0]  xdi_wr_addr,
     output wire [31:0] xdi_wr_data,
 
@@ -189,9 +187,10 @@ module decoder (
             tag_address[stage] <= tag_address[stage-1];
     end
 
+    // The internal extrinsics of a couple are read together with its
+    // detector extrinsics, so dex_rd_en enables both reads.
     assign dex_rd_en = tag_valid[2];
     assign dex_rd_addr = tag_address[2];
-    assign xdi_rd_en = tag_valid[2];
     assign xdi_rd_addr = tag_address[2];
 
     // ---------------------------------------------------------------------
@@ -317,7 +316,8 @@ module decoder (
     reg        write_enable;
     reg [23:0] xdi_fields;
 
-    assign xdi_wr_en = write_enable;
+    // Both outputs of a couple are written together, so xdd_wr_en enables
+    // the internal extrinsic write too.
     assign xdi_wr_data = {8'd0, xdi_fields};
     assign xdd_wr_en = write_enable;
 

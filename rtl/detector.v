@@ -248,9 +248,10 @@ module detector #(
     reg [TRELLIS_STAGE:0]  token_first;
     reg [PACK_STAGE:0]     token_last;
 
-    // Pad flag and field of both bits; prior read and word choice per bit
-    reg [5:0] token_bits [0:PACK_STAGE];
-    reg [2:0] token_read [0:SELECT_STAGE];
+    // Pad flag and field of both bits; prior read and word choice per bit.
+    // Six and three bits per stage, stage 0 in the lowest bits.
+    reg [6*PACK_STAGE+5:0]   token_bits;
+    reg [3*SELECT_STAGE+2:0] token_read;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -271,23 +272,9 @@ module detector #(
     end
 
     always @(posedge clk) begin
-        token_bits[0] <= {cursor_bit1_pad, cursor_bit1_field, cursor_bit0_pad, cursor_bit0_field};
-        token_read[0] <= {cursor_read && !skip_priors, cursor_bit1_new, cursor_bit0_new};
+        token_bits <= {token_bits[6*PACK_STAGE-1:0], cursor_bit1_pad, cursor_bit1_field, cursor_bit0_pad, cursor_bit0_field};
+        token_read <= {token_read[3*SELECT_STAGE-1:0], cursor_read && !skip_priors, cursor_bit1_new, cursor_bit0_new};
     end
-
-    genvar stage;
-    generate
-        for (stage = 1; stage <= PACK_STAGE; stage = stage + 1) begin : g_token_bits
-            always @(posedge clk) begin
-                token_bits[stage] <= token_bits[stage-1];
-            end
-        end
-        for (stage = 1; stage <= SELECT_STAGE; stage = stage + 1) begin : g_token_read
-            always @(posedge clk) begin
-                token_read[stage] <= token_read[stage-1];
-            end
-        end
-    endgenerate
 
     // ------------------------------------------------------------------------
     // Read data capture and field selection
@@ -328,8 +315,8 @@ module detector #(
     wire [7:0]  bit0_field_value;
     wire [7:0]  bit1_field_value;
 
-    assign select_bits      = token_bits[SELECT_STAGE];
-    assign select_read      = token_read[SELECT_STAGE];
+    assign select_bits      = token_bits[6*SELECT_STAGE +: 6];
+    assign select_read      = token_read[3*SELECT_STAGE +: 3];
     assign bit0_word        = select_read[0] ? prior_word : prior_previous;
     assign bit1_word        = select_read[1] ? prior_word : prior_previous;
     assign bit0_field_value = bit0_word[{select_bits[1:0], 3'd0} +: 8];
@@ -381,6 +368,7 @@ module detector #(
         prior_pipe[SELECT_STAGE+2] <= {prior1, prior0};
     end
 
+    genvar stage;
     generate
         for (stage = SELECT_STAGE + 3; stage <= OUTPUT_STAGE; stage = stage + 1) begin : g_prior_pipe
             always @(posedge clk) begin
@@ -630,7 +618,7 @@ module detector #(
 
     wire [5:0] pack_bits;
 
-    assign pack_bits = token_bits[PACK_STAGE];
+    assign pack_bits = token_bits[6*PACK_STAGE +: 6];
 
     detector_pack u_pack (
         .clk         (clk),

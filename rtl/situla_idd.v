@@ -289,10 +289,8 @@ module situla_idd #(
     wire        dec_dex_rd_en;
     wire [8:0]  dec_dex_rd_addr;
     wire [31:0] dec_dex_rd_data;
-    wire        dec_xdi_rd_en;
     wire [8:0]  dec_xdi_rd_addr;
     wire [31:0] dec_xdi_rd_data;
-    wire        dec_xdi_wr_en;
     wire [8:0]  dec_xdi_wr_addr;
     wire [31:0] dec_xdi_wr_data;
     wire        dec_xdd_wr_en;
@@ -328,10 +326,8 @@ module situla_idd #(
         .dex_rd_en   (dec_dex_rd_en),
         .dex_rd_addr (dec_dex_rd_addr),
         .dex_rd_data (dec_dex_rd_data),
-        .xdi_rd_en   (dec_xdi_rd_en),
         .xdi_rd_addr (dec_xdi_rd_addr),
         .xdi_rd_data (dec_xdi_rd_data),
-        .xdi_wr_en   (dec_xdi_wr_en),
         .xdi_wr_addr (dec_xdi_wr_addr),
         .xdi_wr_data (dec_xdi_wr_data),
         .xdd_wr_en   (dec_xdd_wr_en),
@@ -430,10 +426,8 @@ module situla_idd #(
         .dec_dex_rd_en    (dec_dex_rd_en),
         .dec_dex_rd_addr  (dec_dex_rd_addr),
         .dec_dex_rd_data  (dec_dex_rd_data),
-        .dec_xdi_rd_en    (dec_xdi_rd_en),
         .dec_xdi_rd_addr  (dec_xdi_rd_addr),
         .dec_xdi_rd_data  (dec_xdi_rd_data),
-        .dec_xdi_wr_en    (dec_xdi_wr_en),
         .dec_xdi_wr_addr  (dec_xdi_wr_addr),
         .dec_xdi_wr_data  (dec_xdi_wr_data),
         .dec_xdd_wr_en    (dec_xdd_wr_en),

@@ -8,6 +8,7 @@ source flow/setup.tcl
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/final.odb"}]
 set fault_dir $build_dir/faults
 file mkdir $fault_dir
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # One fault for each check of check_routed.tcl
 set faults {clock_layers reserved_tracks padding notch utilization grid}
@@ -126,7 +127,7 @@ proc check_line {output name} {
 
 catch {
     exec env CHECK_DB=$database FLOW_BUILD=$build_dir \
-        openroad -exit -no_init -threads [ord::get_thread_count] scripts/check_routed.tcl 2>@1
+        openroad -exit -no_init -threads $threads scripts/check_routed.tcl 2>@1
 } clean_output
 
 set missed 0
@@ -135,7 +136,7 @@ foreach fault $faults {
         openroad -exit -no_init scripts/check_routed_faults.tcl 2>@1
     set failed [catch {
         exec env CHECK_DB=$fault_dir/$fault.odb FLOW_BUILD=$build_dir \
-            openroad -exit -no_init -threads [ord::get_thread_count] scripts/check_routed.tcl 2>@1
+            openroad -exit -no_init -threads $threads scripts/check_routed.tcl 2>@1
     } output]
     set line [check_line $output $fault]
     set clean_line [check_line $clean_output $fault]

@@ -63,6 +63,11 @@ module decoder_tb;
     wire         ro_sob;
     logic        ro_ready = 1'b0;
 
+    // The constituent banks are read with the detector extrinsics and
+    // written with the exchange words
+    assign xdi_rd_en = dex_rd_en;
+    assign xdi_wr_en = xdd_wr_en;
+
     decoder dut (
         .clk         (engine_clk),
         .rst_n       (rst_n),
@@ -79,10 +84,8 @@ module decoder_tb;
         .dex_rd_en   (dex_rd_en),
         .dex_rd_addr (dex_rd_addr),
         .dex_rd_data (dex_rd_data),
-        .xdi_rd_en   (xdi_rd_en),
         .xdi_rd_addr (xdi_rd_addr),
         .xdi_rd_data (xdi_rd_data),
-        .xdi_wr_en   (xdi_wr_en),
         .xdi_wr_addr (xdi_wr_addr),
         .xdi_wr_data (xdi_wr_data),
         .xdd_wr_en   (xdd_wr_en),
