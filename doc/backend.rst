@@ -75,7 +75,10 @@ clock nets too, so the leaf clusters hold 8 sinks at most.
      - Metal4 and Metal5 average
      - the platform's clock wire value is about four times their resistance
 
-``clk_sw`` gets a tree of its own from the same settings. After the trees the SDC is read
+``clk_sw`` gets a tree of its own from the same settings. On that small tree the builder drove
+all 16 buffers of the top level from the root (fanout 16 in run r04, against Liberty's limit of
+8). The script therefore splits the loads of any clock buffer with more than 8 into groups of 8
+by position, each behind an ``sg13g2_buf_16`` at the group's centre. After the trees the SDC is read
 again with ``::clock_tree_built`` set, so that the port budgets count from the mean clock
 arrival. Setup is repaired with a margin of 0.2 ns, chained single-fanout rebuffer cells are
 removed, setup is repaired again, and hold is repaired with a margin of 0.05 ns at both
@@ -84,7 +87,7 @@ so that the shift paths get hold repair. Detailed placement runs with the paddin
 
 ``scripts/clock_report.tcl`` measures the tree on a stage database. Arrivals are the mean of
 early and late, as the port budgets use them. The figures below were measured on
-``7_cts.odb`` of run b01 (placement r03) with placement parasitics and the clock wire
+``7_cts.odb`` of run r04 (placement r03) with placement parasitics and the clock wire
 estimated on Metal4 and Metal5.
 
 .. list-table::
@@ -133,7 +136,7 @@ The tree holds 1,079 clock buffers of 32,157 um2. One SRAM trunk stage was added
 2. Post-Tree Timing
 ===================
 
-The following table gives the timing of run b01 after the tree, with placement parasitics.
+The following table gives the timing of run r04 after the tree, with placement parasitics.
 ``scan_en`` and ``test_mode`` are held at 0 for the figures.
 
 .. list-table::
@@ -188,13 +191,18 @@ nets once more.
 
 ``flow/eco.tcl`` then times the routed block on extracted parasitics. The extraction runs in a
 session of its own, because it drops the router's patches from the database in memory, and
-its SPEF is read for both corners. Hold is repaired with a margin of 0.05 ns and setup to 0.
+its SPEF is read for both corners. Slew and capacitance are repaired first (``repair_design``
+with 10% margins), because long routed nets behind weak drivers broke the slew limit in run r04
+(2.97 ns on a ``sg13g2_nand3_1`` output, limit 2.51 ns). Setup is then repaired with a margin
+of 0.06 ns and hold with 0.05 ns. The setup margin covers the difference between this
+extraction and the sign-off's own, which read the same database of run r04 0.030 ns worse
+(+0.022 ns here, -0.008 ns in the sign-off).
 Every net whose pins were added, removed or moved loses its wire, and so does every net on an
 SRAM pin or a port, whose off-grid accesses the router cannot read back (DRT-1010). The
 detailed router then routes those nets with every other wire kept, and antennas get the same
 rounds as above.
 
-The routing figures of run b01 follow in the next table. Extracted figures use the platform's
+The routing figures of run r04 follow in the next table. Extracted figures use the platform's
 single RC rule file for both corners.
 
 .. list-table::
@@ -298,3 +306,11 @@ loads that corner's libraries alone.
    * - ``grid``
      - ``scripts/check_grid.tcl`` traces every rail of both nets to TopMetal1 and passes its
        other checks
+
+``scripts/check_routed_faults.tcl`` shows that each check can fail. It plants one fault per
+check in a copy of the routed database (20 um of Metal3 on the ``clk_core`` root net, 10 um of
+Metal5 on a reserved track, a diode abutting a scan flop, a buffer in the notch, a start
+utilization of 56%, and the Via1 cuts of one VDD rail removed) and runs the checks on each
+copy. A fault counts as caught when its check fails and its line differs from the clean
+database's, since ``clock_layers`` already fails on the clean database (section 6).
+``make check_routed_faults`` runs it, and ``make signoff`` includes it.

@@ -13,7 +13,7 @@ Situla-IDD Integration Notes
 
 Situla-IDD is delivered as one hard block, ``situla_idd``, placed four times on the chip, once
 per carrier group. It is a 1.6:1 rectangle with a notch at its north-east corner, and holds ten
-SRAM macros and the standard cells flat. The outline was fixed at RTL freeze (commit 407404f)
+SRAM macros and the standard cells flat. The outline was fixed at RTL freeze (commit b5ae10e)
 at 2,407.20 x 1,504.44 um with a notch of 481.44 x 302.40 um, and the Situla-IDD
 Specification, section 8.1, gives the equation that fixed it. Its function and ports
 are given in the Situla-IDD Interface Specification.

@@ -823,8 +823,9 @@ the die width and height, moved down onto the site and row grid. The script repo
 utilization over the rounded core less the notch, which moves off 52% by a small amount in
 either direction.
 
-The RTL is frozen at commit 407404f, with PHASE_STATES = 8, and the outline is fixed by applying
-the equation to that netlist. The following table gives the figures, which run r03 measured. The
+The RTL is frozen at commit b5ae10e, with PHASE_STATES = 8, and the outline is fixed by applying
+the equation to that netlist. The following table gives the figures, which run r06 measured. The
+outline is the same as that of run r03 (commit 407404f), whose netlist had 165 cells fewer. The
 area at placement start exceeds the synthesized area by the scan flops and the tie cells that the
 flow adds before placement. ``flow/config.mk`` holds the frozen die as ``DIE_WIDTH`` and
 ``DIE_HEIGHT``, and the floorplan is built at that outline from then on. The floorplan check
@@ -838,11 +839,11 @@ change that moves the cell area further than that fails it.
    * - Item
      - Value
    * - Standard cells after synthesis
-     - 41,984
+     - 42,149
    * - Standard-cell area after synthesis
-     - 581,801 um2
+     - 583,431 um2
    * - Standard-cell area Ac at placement start
-     - 700,683 um2
+     - 702,311 um2
    * - Macro area Am
      - 1,079,824 um2
    * - Die
@@ -854,7 +855,7 @@ change that moves the cell area further than that fails it.
    * - Core less the notch
      - 3,425,108 um2
    * - Utilization at placement start
-     - 51.98%
+     - 52.03%
 
 8.2 Notch
 ---------

@@ -109,6 +109,15 @@ exec klayout -b -zz \
     -rd gds_file=$build_dir/final.gds \
     -r $stream_script >@ stdout 2>@ stderr
 
+# Layout picture, drawn without a display
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -width 680 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    $report_dir/10_final.png
+exec klayout -b -rd src=$report_dir/10_final.png -rd dst=$report_dir/10_final_indexed.png \
+    -r scripts/png_indexed.py >@ stdout 2>@ stderr
+
 # ==========================================================================
 # Summary
 # ==========================================================================

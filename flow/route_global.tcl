@@ -71,25 +71,6 @@ set routed_setup [worst_slack max $setup_corner]
 set routed_hold  [tcl::mathfunc::min {*}[lmap corner $hold_corners {worst_slack min $corner}]]
 puts "routed estimate before repair: setup $routed_setup ns, hold $routed_hold ns"
 
-# Single-fanout rebuffer cells chained by a repair round are removed before
-# the next round, as at the tree stage.
-proc rebuffer_chains {} {
-    set names {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match rebuffer* [$inst getName]]} continue
-        set input  [[$inst findITerm A] getNet]
-        set output [[$inst findITerm X] getNet]
-        set loads [lmap iterm [$output getITerms] {if {[$iterm isOutputSignal]} continue; set iterm}]
-        set drivers [lmap iterm [$input getITerms] {if {![$iterm isOutputSignal]} continue; set iterm}]
-        set before [expr {[llength $drivers] == 1 && [string match rebuffer* [[[lindex $drivers 0] getInst] getName]]}]
-        set after  [expr {[llength $loads] == 1 && [string match rebuffer* [[[lindex $loads 0] getInst] getName]]}]
-        if {$before && $after} {
-            lappend names [$inst getName]
-        }
-    }
-    return $names
-}
-
 set setup_margin 0.1
 set hold_margin  0.05
 if {$congested == 0 && ($routed_setup < $setup_margin || $routed_hold < $hold_margin)} {
@@ -97,12 +78,10 @@ if {$congested == 0 && ($routed_setup < $setup_margin || $routed_hold < $hold_ma
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-    set chained [rebuffer_chains]
-    puts "rebuffer chains: [llength $chained] cells removed"
-    if {[llength $chained] > 0} {
-        remove_buffers {*}$chained
-        repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-    }
+
+    # Chained rebuffer cells are not removed at this stage, unlike at the
+    # tree stage. With the global routes loaded, remove_buffers crashed in
+    # the router's net removal (signal 11 in GlobalRouter::removeNet).
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     global_route -end_incremental -resistance_aware -congestion_report_file $congestion_report
