@@ -107,7 +107,14 @@ $(eval $(call stamp,9_eco,$(B)/9_drt.odb $(SETUP) flow/eco.tcl $(SDC_FUNC),ROUTE
 $(B)/9_eco.odb: $(B)/stamps/9_eco.sum
 	$(call run,9_eco,$(OPENROAD) flow/eco.tcl)
 
-$(eval $(call stamp,10_final,$(B)/9_eco.odb $(SETUP) flow/finish.tcl,OPENROAD_VERSION KLAYOUT_VERSION))
+# A second round repairs on the first round's extraction, with placement
+# estimates for the resizer. The first round removes buffer chains, whose
+# merged nets it repairs on wire-load estimates.
+$(eval $(call stamp,9_eco2,$(B)/9_eco.odb $(SETUP) flow/eco.tcl $(SDC_FUNC),ROUTE_THREADS OPENROAD_VERSION))
+$(B)/9_eco2.odb: $(B)/stamps/9_eco2.sum
+	$(call run,9_eco2,env ECO_FROM=9_eco ECO_TO=9_eco2 ECO_ESTIMATE=placement $(OPENROAD) flow/eco.tcl)
+
+$(eval $(call stamp,10_final,$(B)/9_eco2.odb $(SETUP) flow/finish.tcl,OPENROAD_VERSION KLAYOUT_VERSION))
 $(B)/final.odb: $(B)/stamps/10_final.sum
 	$(call run,10_final,$(OPENROAD) flow/finish.tcl)
 
@@ -125,7 +132,7 @@ place:        place_detail
 cts:          $(B)/7_cts.odb
 route_global: $(B)/8_grt.odb
 route_detail: $(B)/9_drt.odb
-eco:          $(B)/9_eco.odb
+eco:          $(B)/9_eco2.odb
 final:        $(B)/final.odb
 views:        $(B)/views/$(DESIGN).lef
 
@@ -143,7 +150,7 @@ check_routed: $(B)/final.odb
 	$(call run,check_routed,env CHECK_DB=$(B)/final.odb $(OPENROAD) scripts/check_routed.tcl)
 
 clock_report: $(B)/final.odb
-	$(call run,clock_report,env CLOCK_DB=$(B)/final.odb CLOCK_PARASITICS=slow_1p08V_125C=$(B)/9_eco.spef,fast_1p32V_m40C=$(B)/9_eco.spef CLOCK_REPORT=$(B)/reports/10_clock.rpt $(OPENROAD) scripts/clock_report.tcl)
+	$(call run,clock_report,env CLOCK_DB=$(B)/final.odb CLOCK_PARASITICS=slow_1p08V_125C=$(B)/9_eco2.spef,fast_1p32V_m40C=$(B)/9_eco2.spef CLOCK_REPORT=$(B)/reports/10_clock.rpt $(OPENROAD) scripts/clock_report.tcl)
 
 # Each routed check once more on a copy with one planted fault, which it
 # must report

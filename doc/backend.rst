@@ -179,9 +179,11 @@ Paths between the band and the channel above the north inner row run through the
 between the macros, so their routes are far longer than the placement estimate (one register
 in the channel drove 0.086 pF by the placement estimate and 0.166 pF routed). The routed
 estimate therefore read 1.44 ns worse than the tree stage. Resistance-aware routing took it
-from -1.237 to -0.831 ns, and one repair round on the routed estimate (setup margin 0.1 ns,
-hold margin 0.05 ns, chained rebuffer cells removed between setup rounds) to -0.229 ns.
-Antennas are repaired on the global route with a ratio margin of 20%.
+from -1.237 to -0.831 ns, and in run r04 one repair round on the routed estimate (setup margin
+0.1 ns, hold margin 0.05 ns, chained rebuffer cells removed between setup rounds) to
+-0.229 ns. Since run r06 the chains stay at this stage ("Run Record: r05, Global-Route
+Repair Crash" gives the reason), and run r06 read -0.351 ns here. Antennas are repaired on the
+global route with a ratio margin of 20%.
 
 ``flow/route_detail.tcl`` runs the detailed router with its thread count fixed at 8, since its
 result may depend on it. The routed database is kept as ``9_drt_routed.odb`` before the
@@ -189,7 +191,15 @@ antenna rounds. Each round adds diodes, places them again with the padding in fo
 router's own legalization put 5 of 29 diodes in a padded cell's free site) and routes their
 nets once more.
 
-``flow/eco.tcl`` then times the routed block on extracted parasitics. The extraction runs in a
+``flow/eco.tcl`` then times the routed block on extracted parasitics, in two rounds. The
+first reads ``9_drt.odb`` and writes ``9_eco.odb``, the second reads that and writes
+``9_eco2.odb``, which the finishing stage takes. The first round begins by removing every
+chain of three or more single-fanout ``rebuffer`` cells that the earlier repairs left. In run
+r06 the global-route repair had put 15 of them in a row on the worst path (-0.351 ns), and the
+first round removed 111 such cells. This happens before the incremental routing bracket opens,
+because ``remove_buffers`` inside it stopped the global router (GRT-0703 on a routed database,
+signal 11 in run r05). The merged nets have no parasitics until they are routed again, so the
+first round times them on wire-load estimates, and the second round repairs what that left. The extraction runs in a
 session of its own, because it drops the router's patches from the database in memory, and
 its SPEF is read for both corners. Slew and capacitance are repaired first (``repair_design``
 with 10% margins), because long routed nets behind weak drivers broke the slew limit in run r04

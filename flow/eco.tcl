@@ -4,7 +4,12 @@
 # ==========================================================================
 
 source flow/setup.tcl
-load_stage 9_drt
+
+# A round reads one routed stage and writes the next, so that a second
+# round can repair what the first one left
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "9_drt"}]
+set eco_to   [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "9_eco"}]
+load_stage $eco_from
 
 set ::clock_tree_built 1
 read_constraints constraints/situla_idd_func.sdc
@@ -65,7 +70,7 @@ proc net_pins {} {
 # Extracted timing
 # ==========================================================================
 
-extracted $build_dir/9_drt.odb 9_drt
+extracted $build_dir/$eco_from.odb $eco_from
 set before [slack_line]
 puts "extracted before repair: $before"
 
@@ -90,12 +95,97 @@ puts "extracted slew violations [sta::max_slew_violation_count], capacitance vio
 # Fill is taken out, the repair works on the extracted parasitics, and every
 # net whose pins were added, removed or moved loses its wire and is routed
 # again by the detailed router, which keeps every other wire.
+# Chains of three or more single-fanout rebuffer cells left by the earlier
+# repairs are removed first. In run r06 one chain of 15 such cells sat on
+# the worst path at global route. Inside the incremental routing bracket
+# remove_buffers stops the router (GRT-0703, or signal 11 in run r05), so
+# the chains go before the bracket opens, and their nets are routed again
+# with the other changed nets.
+proc rebuffer_chains {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        set head_driver ""
+        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set head_driver [[$iterm getInst] getName]
+            }
+        }
+        if {[string match rebuffer* $head_driver]} continue
+        set chain [list $inst]
+        set current $inst
+        while {1} {
+            set loads {}
+            foreach iterm [[[$current findITerm X] getNet] getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    lappend loads $iterm
+                }
+            }
+            if {[llength $loads] != 1} break
+            set next [[lindex $loads 0] getInst]
+            if {![string match rebuffer* [$next getName]]} break
+            lappend chain $next
+            set current $next
+        }
+        if {[llength $chain] >= 3} {
+            lappend names {*}[lmap member $chain {$member getName}]
+        }
+    }
+    return $names
+}
+
 set touched 0
 if {!$setup_ok || !$hold_ok || !$electrical_ok} {
+    set pins_before [net_pins]
+    set chained [rebuffer_chains]
+    puts "rebuffer chains: [llength $chained] cells removed"
+    if {[llength $chained] > 0} {
+        remove_buffers {*}$chained
+    }
+
     global_route -start_incremental
     remove_fillers
-    set pins_before [net_pins]
     unset_case_analysis [get_ports scan_en]
+
+    # The resizer does not take the SPEF for its own estimates. Without an
+    # estimate it falls back to wire-load models (EST-0027), as the first
+    # round of run r06 did, and the global routes restored from guides can
+    # stop it (RSZ-0074). The second round therefore estimates from
+    # placement.
+    # A net whose extracted slew breaks the limit is often longer routed than
+    # placed, so the placement estimate does not show it. Each such net gets
+    # an sg13g2_buf_4 at its driver, found on the extracted timing first.
+    # Nets driven by a macro are left to repair_design.
+    if {[info exists ::env(ECO_ESTIMATE)] && $::env(ECO_ESTIMATE) eq "placement"} {
+        set slew_report $report_dir/${eco_to}_slew_before.rpt
+        report_check_types -max_slew -violators -digits 3 > $slew_report
+        set channel [open $slew_report]
+        set slew_lines [split [read $channel] \n]
+        close $channel
+        set slew_nets {}
+        foreach line $slew_lines {
+            if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+            if {$pin eq ""} continue
+            set net [get_nets -of_objects $pin]
+            if {[lsearch -exact $slew_nets [get_full_name $net]] >= 0} continue
+            set driver NULL
+            foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "NULL" || [[$driver getMaster] isBlock]} continue
+            lappend slew_nets [get_full_name $net]
+            lassign [$driver getLocation] x y
+            set index [llength $slew_nets]
+            insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+                -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+                -buffer_name ${eco_to}_slew_$index -net_name ${eco_to}_slew_$index
+        }
+        puts "slew buffers: [llength $slew_nets] nets from the extracted timing"
+        estimate_parasitics -placement
+    }
 
     # Long routed nets behind weak drivers break the slew limit
     repair_design -slew_margin 10 -cap_margin 10
@@ -139,7 +229,7 @@ if {!$setup_ok || !$hold_ok || !$electrical_ok} {
 
     global_route -end_incremental -resistance_aware
     set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
-    set route_options [list -output_drc $report_dir/9_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+    set route_options [list -output_drc $report_dir/${eco_to}_drc.rpt -droute_end_iter 64 -verbose 1]
     detailed_route {*}$route_options
 
     # Rerouted nets can break antenna rules again: diodes as in the
@@ -151,14 +241,14 @@ if {!$setup_ok || !$hold_ok || !$electrical_ok} {
         check_placement
         detailed_route {*}$route_options
     }
-    check_antennas -report_file $report_dir/9_eco_antennas.rpt
+    check_antennas -report_file $report_dir/${eco_to}_antennas.rpt
 
 }
-save_stage 9_eco
+save_stage $eco_to
 if {$touched > 0} {
-    extracted $build_dir/9_eco.odb 9_eco
+    extracted $build_dir/$eco_to.odb $eco_to
 } else {
-    file copy -force $build_dir/9_drt.spef $build_dir/9_eco.spef
+    file copy -force $build_dir/$eco_from.spef $build_dir/$eco_to.spef
 }
 set after [slack_line]
 puts "extracted after repair: $after"
@@ -172,7 +262,7 @@ proc marker_count {path} {
     close $channel
     return $count
 }
-set violations [marker_count $report_dir/9_eco_drc.rpt]
+set violations [marker_count $report_dir/${eco_to}_drc.rpt]
 set antennas [check_antennas]
 puts "summary: $touched nets rerouted, $violations router violations, $antennas antenna violations, extracted $after"
 if {![design_is_routed] || $violations > 0 || $antennas > 0} {

@@ -13,8 +13,10 @@ Situla-IDD Run Table
 
 Every flow run that decided something is listed in the following table, with its record. WNS
 and TNS are setup figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns of
-uncertainty on ``clk_core``. Hold is the worst SRAM input hold at the slow corner, with ideal
-clocks. Area is the standard-cell area after the stage.
+uncertainty on ``clk_core``. For the placement runs r01 to r03, hold is the worst SRAM input
+hold at the slow corner with ideal clocks. For later runs it is the worst hold slack at the
+fast corner with the built tree, and for runs that reached sign-off the figures are the
+sign-off's own. Area is the standard-cell area after the stage.
 
 .. list-table::
    :header-rows: 1
@@ -56,17 +58,27 @@ clocks. Area is the standard-cell area after the stage.
      - not run
      - not run
      - 733,985
-
    * - r04
-     - r03's placement, back-end scripts of 75c7c79 and later
-     - global route
-     - -0.229
-     - -3.759
-     - +0.005
+     - r03's placement, back-end scripts of 75c7c79 to 33f230b
+     - full sign-off
+     - -0.008
+     - -0.008
+     - +0.082
      - 0
+     - 0
+     - 785,920
+   * - r05
+     - 33f230b
+     - global route (crashed)
+     - +0.200 (tree)
+     - 0.000 (tree)
+     - +0.045 (tree)
+     - not run
      - not run
      - not read
+R06_ROW
 
-Run r04 gives hold at the fast corner after the clock tree, with propagated clocks. The
-records are "Run Record: r01 to r03, Placement", "Run Record: r04, Clock Trees and Global
-Route" and "Run Record: PHASE_STATES Trial", all in this folder.
+The records are "Run Record: r01 to r03, Placement", "Run Record: r04, Clock Trees and Global
+Route", "Run Record: r04, Routed Repair and Full Sign-Off", "Run Record: r05, Global-Route
+Repair Crash", "Run Record: r06, Full Run at RTL Freeze" and "Run Record: PHASE_STATES Trial",
+all in this folder.
