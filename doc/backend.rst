@@ -261,13 +261,17 @@ route's wire length on Metal2 to Metal5 is 518,030, 727,422, 647,521 and 773,491
 routed repair inserted 22 hold buffers and resized one cell, and routed 700 changed nets and
 1,259 nets on macro pins and ports again.
 
-The detailed router does not keep every non-leaf clock net on its Metal4 and Metal5 guides.
-Where a Metal5 track of a guide meets the grid's rail-stack pads, it drops to Metal3 under
-them, so 160 of the 269 non-leaf clock nets hold 349 pieces of Metal2 or Metal3 (2,476 um)
-away from their pins, the longest 285.8 um on the ``clk_core`` port net. The routed check of
-section 5 fails on them. Rerouting the non-leaf clock nets alone with the router limited to
-Metal4 and Metal5 did not converge (134 violations, mostly Metal3 shorts at the pin via
-stacks, after three passes and 40 minutes), and is not part of the flow.
+The detailed router does not keep every non-leaf clock net on Metal4 and Metal5. In run r06,
+142 of the 244 non-leaf clock nets hold 269 pieces of Metal2 or Metal3 (1,386.5 um), and the
+routed check of section 5 fails on them. On the final database of run r04 (342 pieces), 165
+pieces were at most 5 um long and touched a pin, 98 lay within 3.6 um of a pin and were at
+most 7.2 um long, one global-route cell, and 79 were longer or farther away. The global routes
+of these nets hold Metal2 and Metal3 only in their pins' cells, so the router reaches the
+clock buffers' Metal1 pins through those layers there, and in its later passes it leaves the
+guides (101 um of Metal3 on the ``clk_core`` port net, outside any Metal3 guide of that net).
+Rerouting the non-leaf clock nets alone with the router limited to Metal4 and Metal5 did not
+converge (134 violations, mostly Metal3 shorts at the pin via stacks, after three passes), and
+is not part of the flow.
 
 4. Finishing
 ============

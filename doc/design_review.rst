@@ -90,22 +90,24 @@ The first review found the nine faults listed in the following table.
      - High
      - Each rail is stacked to Metal4 under a TopMetal1 strap and jogged on Metal4 to a Metal5
        pad centred between reserved tracks. The grid check traces every rail of both nets.
-     - Grid check on the grid stage; sign-off grid and ir
+     - Grid check on the grid stage and on the routed database (``scripts/check_routed.tcl``);
+       sign-off grid and ir in run r06, fed at the chip's TopMetal2 crossings
    * - R8
      - With the SRAM clock branch only 0.4 ns early, SRAM input hold failed by 0.52 ns on
        about 500 pins, with no delay cells in the area budget.
      - Medium
      - The SRAM clock branch is about 1.0 ns earlier than the register sinks, and residual
        delay cells are placed at the pin edges and counted.
-     - Placed timing report (SRAM read and input-hold budgets); clock tree and sign-off
-       slack at slow and fast
+     - Placed timing report (SRAM read and input-hold budgets); clock report on the routed
+       tree (SRAM pins 0.89 to 1.15 ns early at slow in run r06); sign-off slack at slow and
+       fast in run r06
    * - R9
      - The kit ships SRAM Liberty at fast_1p32V_m55C only, so scripts that pick views by the
        cells' corner name leave the macros untimed at fast hold.
      - Low
      - The m55C view is named explicitly for the fast corner, and fast-corner SRAM figures are
        marked as resting on a view 15 C colder than the cells'.
-     - Sign-off corners and slack at the fast corner
+     - Sign-off corners and slack at the fast corner, run r06
 
 3. Second reading
 =================

@@ -125,4 +125,18 @@ them.
 5. DRC
 ======
 
-DRC_RESULT_PLACEHOLDER
+The kit's DRC deck found nothing in the GDS streamed from the final database. The SRAM
+macros are black boxes to it, and the density rules were not run. The whole sign-off took
+3,978 s with 7 cores, most of it in DRC.
+
+::
+
+   PASS  lvs          12 of 12 items passed, 1392 s
+   PASS  drc          3 of 3 items passed, 3978 s
+           note: density was not checked
+   PASS  goals        2 of 2 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for situla_idd: run once with --record, and commit it
+   SIGNOFF FAIL situla_idd (not signed off): 25 passed; failed: rtl, crossings, slack, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+The record check failed because no run had been recorded yet.
