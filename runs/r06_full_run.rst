@@ -99,9 +99,81 @@ not built again after the second round was added, since the first round runs unc
 4. Sign-Off
 ===========
 
-SIGNOFF_R06
+The full sign-off ran in both modes at the slow, typical and fast corners with 8 cores in
+3,695 s, most of it in DRC. It passed 28 checks and failed electrical.
+
+::
+
+   PASS  slack        36 of 36 items passed, 164 s
+   FAIL  electrical   15 of 19 items passed, 159 s
+           fail slew/func/slow_1p08V_125C: 13 pins over; worst u_fmc.u_macro/A_ADDR[7] 0.8819 ns (at most 0.5952), _45682_/B 2.738 ns (at most 2.507)
+           fail slew/func/typ_1p20V_25C: 1 pins over; worst u_fmc.u_macro/A_ADDR[7] 0.5236 ns (at most 0.476)
+   PASS  rtl          7 of 7 items passed, 1026 s
+   PASS  ir           2 of 2 items passed, 1033 s
+   PASS  lvs          12 of 12 items passed, 1264 s
+   PASS  drc          3 of 3 items passed, 3695 s
+           note: density was not checked
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=7.8837e+05 wire_length_um=2.669e+06 power_mw=87.771 period_ns=8.62 setup_slack_ns=0.059556 hold_slack_ns=0.07718 ...
+   SIGNOFF FAIL situla_idd (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The worst slacks by mode and corner follow in the next table, from the sign-off's timing
+tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Mode
+     - Slow, setup / hold (ns)
+     - Typical, setup / hold (ns)
+     - Fast, setup / hold (ns)
+   * - func
+     - +0.060 / +0.255
+     - +2.651 / +0.154
+     - +3.416 / +0.077
+   * - shift
+     - +6.261 / +0.255
+     - +7.227 / +0.154
+     - +7.758 / +0.077
+
+The sign-off's setup figure at slow is 0.041 ns below the flow's own (+0.101 ns), within the
+0.06 ns margin of the routed repair. The IR drop, fed at the crossings of chip TopMetal2
+straps 200 um apart with the block's TopMetal1 straps, was 3.7 mV (0.31%) on VDD and 4.3 mV
+(0.36%) on VSS at 87.8 mW. The crossings, rtl and slack failures of run r04 are gone.
+
+The slew misses lie on nets that were within the limit in the flow's own extraction. The
+sign-off reads the platform's nominal rule file with 1.12 times its capacitance at the slow
+corner, and the flow does not. The worst is an address input of the ``u_fmc`` macro on the
+north outer row, driven from the bank switch in the band through a corridor, where a
+stronger driver alone does not help the wire's own delay. The next fix is a margin of 12% on
+the flow's slew search in the routed repair, and a repeater near the macro pin for such
+single-load nets. They stand in ``signoff/pending``.
 
 5. Project Checks
 =================
 
-OWN_R06
+The project's own checks ran on the final database and netlist of this run. The scan shift
+simulation, the four-state reset check and the clock report passed or gave their figures, and
+the routed rule check failed on the clock layers only.
+
+::
+
+   FAIL clock_layers     244 non-leaf and 824 leaf clock nets, 72190.02 um on Metal4-5, 269 pieces (1386.54 um) below Metal4 on 142 nets
+   PASS reserved_tracks  85376 Metal5 shapes against 896 reserved tracks 1.68 um apart, least clearance 0.22 um, 0 nets too close
+   PASS padding          6335 padded cells of 21 masters, 0 without a free site on a side
+   PASS notch            481.44 x 302.40 um, 0 cells and 0 nets inside
+   PASS utilization      52.03% at placement start, target 52.0% +- 0.5, 54.54% routed
+   PASS grid             2 nets traced, 0 of 14 grid checks failed
+   summary: all 6 planted faults caught
+   SCAN PASS
+   XCHECK PASS
+   clk_core slow_1p08V_125C  insertion min 1.733 mean 1.924 max 2.063 ns, skew 0.330 ns, 5165 registers
+   clk_core slow_1p08V_125C    port registers 90, farthest from the mean 0.166 ns (u_bank_switch.xdd1_capture[1]$_DFF_P_/CLK), 0 beyond 0.5 ns
+   clk_sw   slow_1p08V_125C  insertion min 0.450 mean 0.457 max 0.468 ns, skew 0.018 ns, 66 registers
+   sram     slow_1p08V_125C  offset below the register mean: min 0.888 mean 1.029 max 1.147 ns, 12 pins
+   sram     fast_1p32V_m40C  offset below the register mean: min 0.368 mean 0.471 max 0.548 ns, 12 pins
+
+These checks were started by hand on the final database while the sign-off ran, with the
+commands of the Makefile's targets, so that their results were in before the sign-off
+ended. ``make signoff`` runs the same commands after the sign-off.

@@ -76,7 +76,15 @@ sign-off's own. Area is the standard-cell area after the stage.
      - not run
      - not run
      - not read
-R06_ROW
+   * - r06
+     - b5ae10e (RTL), 455f99f (scripts)
+     - full sign-off
+     - +0.060
+     - 0.000
+     - +0.077
+     - 0
+     - 0
+     - 788,373
 
 The records are "Run Record: r01 to r03, Placement", "Run Record: r04, Clock Trees and Global
 Route", "Run Record: r04, Routed Repair and Full Sign-Off", "Run Record: r05, Global-Route

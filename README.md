@@ -8,63 +8,87 @@ flight. Decoded bits leave through an asynchronous FIFO on the packet switch's c
 block is one flat level, `situla_idd`, on IHP SG13G2 at 116 MHz, with ten kit SRAM macros,
 built by the project's own Yosys and OpenROAD Tcl flow driven by make.
 
-![Placed layout](runs/r03_placed.png)
+![Routed layout](runs/r06_final.png)
 
-The picture shows the placed block of run r03: the metric stores along the north edge, the
+The picture shows the routed block of run r06: the metric stores along the north edge, the
 context 0 banks below them, the context 1 banks along the south edge, the standard cells in
 the band between, and the keep-out notch at the north-east corner.
 
+## Status
+
+The block is **not signed off**. Run r06, the full `make signoff` on the frozen RTL with the scripts
+of commit 455f99f, ended with `SIGNOFF FAIL situla_idd (not signed off): 28 passed; failed:
+electrical`. The slew misses and the clock-layer rule of the payload now stand in
+`signoff/pending` with their figures. That file was written after the run had started, so
+the run's verdict reads FAIL and not OPEN. `signoff run --only electrical` on the same
+database with the file in place reads OPEN.
+
+RTL freeze: the RTL is frozen at commit `b5ae10e`. Later RTL changes need a reason from a
+report, a review or a failing test. The outline that 52% utilization gives from the frozen
+netlist, 2,407.20 x 1,504.44 um with a notch of 481.44 x 302.40 um, is derived in
+`doc/spec.rst` (section 8.1) and fixed in `flow/config.mk`.
+
+The block is one flat level, so the sign-off's own timing is its flat timing, and no separate
+flat-timing script is needed.
+
 ## Targets and results
 
-The table gives each target against the latest measured result, with the run that made it.
-All figures come from commit `407404f` unless the row says otherwise.
+The table gives each target against the measured result. All figures come from run r06
+(RTL of commit b5ae10e, scripts of commit 455f99f) unless the row says otherwise.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
-| Throughput, cycles per 512-couple burst at 6 iterations, one beat per 8 cycles | 13,500 at most | 12,536 | bench `test=workload` |
-| Latency, last symbol in to status word out | 25,600 at most | 23,929 | bench `test=latency` |
-| Placed setup WNS, slow corner, 5% OCV, 0.25 ns uncertainty | -0.43 ns or better | +0.010 ns (TNS 0) | run r03 |
-| Utilization at placement start, padding not counted | 52% | 51.98% | run r03 |
-| Outline | 1.6:1 | 2,407.20 x 1,504.44 um die (provisional until RTL freeze) | run r03 |
-| Standard cells after synthesis | about 31,000 (ceiling 62,000) | 41,984 | run r03 and "Run Record: PHASE_STATES Trial" |
-| Mutants caught, all modules / control logic | 85% / 70% | 90% / 85% | `signoff run --only mutants` |
-| Coverage, lines / branches | 90% / 90% | 99.4% / 97.3% | `signoff run --only coverage` |
-| Scan chains | 8, 0 to 6 on clk_core, 7 on clk_sw | 8 chains of 737 to 738 and 66 registers, shift test passes | `scripts/scan_shift.py` |
-| Setup WNS at global route after repair, slow corner | 0 or better | -0.229 ns (TNS -3.759 ns) | run r04 |
-| Hold WNS after the clock tree, slow / fast | 0 or better | +0.204 / +0.005 ns at global route | run r04 |
-| SRAM clock offset below the register mean, slow corner | about 1.0 ns | 1.048 to 1.206 ns | run r04 |
-| Global route overflow | 0 | 0 | run r04 |
-| Detailed route violations (router) | 0 | 0, then 26 antenna nets; the antenna step failed | run r04 |
-| Sign-off (timing, layout, DRC, LVS, power, IR) | SIGNOFF PASS | not run yet | |
+| Throughput, cycles per 512-couple burst at 6 iterations | 13,500 at most | 12,536 | bench `test=workload`, sign-off goals |
+| Latency, last symbol in to last bit out | 25,600 at most | 23,929 | bench `test=latency`, sign-off goals |
+| Standard cells after synthesis | about 31,000 (ceiling 62,000) | 42,149 | `1_synth` |
+| Utilization at placement start, padding not counted | 52% | 52.03% | `5_gpl`, `scripts/check_routed.tcl` |
+| Outline | 1.6:1, notch of one fifth by one fifth | 2,407.20 x 1,504.44 um (1.6001), notch 481.44 x 302.40 um | `2_floorplan` |
+| Setup WNS at slow, func, 5% OCV, extracted | 0 or better | +0.060 ns (`u_decoder.u_app.best[3]`) | sign-off slack |
+| Hold WNS at slow / fast, func | 0 or better | +0.255 / +0.077 ns | sign-off slack |
+| Shift mode setup / hold, worst corner | 0 or better | +6.261 ns / +0.077 ns | sign-off slack |
+| Port registers from their clock's mean arrival | 0.5 ns at most | 0.166 ns on clk_core, 0.011 ns on clk_sw (slow corner) | sign-off clocks |
+| SRAM clock pins ahead of the register mean, slow corner | about 1.0 ns | 0.888 to 1.147 ns (mean 1.029) | `scripts/clock_report.tcl` |
+| Static IR drop per rail, chip feeds 200 um apart | 3% | 0.31% on VDD (3.7 mV), 0.36% on VSS (4.3 mV) | sign-off ir |
+| Power on the workload at 116 MHz, typical corner | none given | 87.8 mW | sign-off power |
+| Global route overflow | 0 | 0 gcells | `8_grt` |
+| Router violations, antenna violations | 0 | 0, 0 | `9_eco2`, sign-off routing and antenna |
+| DRC (kit deck) and LVS | clean | 0 DRC markers from 862 rules, LVS clean (SRAM insides and density rules not checked) | sign-off drc, lvs |
+| Non-leaf clock wire on Metal4 and Metal5 only | every net | 269 pieces of Metal2 or Metal3 (1,386.5 um) on 142 of 244 nets | `scripts/check_routed.tcl` (fails) |
+| No block wire on a reserved Metal5 track | none | none, least clearance 0.22 um | `scripts/check_routed.tcl` |
+| Padding intact in the final placement | every padded cell | 6,335 cells, none without a free site | `scripts/check_routed.tcl` |
+| Notch free of cells and wires | empty | empty | `scripts/check_routed.tcl` |
+| Every rail of both nets reaching TopMetal1 | every rail | 381 VDD and 380 VSS rail segments | `scripts/check_routed.tcl` |
+| Mutants caught, all modules / control logic | 85% / 70% | 90% / 85% (27 of 30, 17 of 20) | sign-off mutants |
+| Coverage, lines / branches | 90% / 90% | 99.4% / 97.3% | sign-off coverage |
+| Scan chains | 8, 0 to 6 on clk_core, 7 on clk_sw | 7 chains of 737 to 738 and one of 66, shift test of the final netlist passes | `scripts/scan_shift.py` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed, electrical failed (13 slew pins over at slow) | `make signoff` |
 
-## Status
+## Open items
 
-Closed:
-- Specification, interface, integration notes and the review record (`doc/`).
-- Bit-exact reference model with test cases, schedule simulation and error-rate script
-  (`model/`, and its document "Situla-IDD Reference Model" in `doc/`).
-- Full-size RTL of every unit with the ten macros (`rtl/`), PHASE_STATES = 8.
-- Self-checking top-level testbench with twelve runs, mutants and coverage above their bars,
-  and the four-state reset check.
-- Flow through detailed placement on the planned floorplan with the payload rules (reserved
-  Metal5 tracks, padding, grid on Metal5 and TopMetal1 with every rail stacked to TopMetal1,
-  notch), scan stitched in eight chains, placed timing met at the slow corner.
-
-Open:
-- The clock trees, global route and detailed route run (r04), but setup is 0.229 ns short at
-  global route, and the antenna step after detailed routing fails the padding check, so no
-  routed database was saved. GDS, the hand-off views and the full sign-off run have not been
-  completed. The block is not signed off. The back-end scripts (`flow/cts.tcl`,
-  `flow/route_*.tcl`, `flow/finish.tcl`, `flow/views.tcl`, `scripts/check_routed.tcl`,
-  `scripts/clock_report.tcl`) are still under development and are not yet driven by make.
-- PHASE_STATES = 8 departs from the rule of the nearest cell count (4 states come nearer
-  31,000 cells but do not decode this channel), see "Run Record: PHASE_STATES Trial" in `runs/`.
-- The outline is provisional until RTL freeze.
-- The block is one flat level, so the sign-off's own timing is its flat timing; no separate
-  flat-timing script is needed.
-- SRAM input hold is negative with ideal clocks (-0.667 ns slow, -0.278 ns fast on the
-  -55 C SRAM view). The early SRAM clock branch of run r04 covers it (hold +0.005 ns at the
-  fast corner after the tree), but only the sign-off run on a routed database settles it.
+- The sign-off misses listed in `signoff/pending`: slew at the slow corner on 13 pins (the worst an SRAM address pin of `u_fmc` at 0.882 ns against 0.595 ns), and the clock-layer rule below.
+- The payload rule that non-leaf clock wire runs on Metal4 and Metal5 only is not met. The
+  detailed router leaves 269 pieces of Metal2 or Metal3 on 142 of the 244 non-leaf clock nets,
+  most of them within a few um of a clock buffer's pin, where it reaches the pin through the
+  pin's global-route cell, and some farther away, outside the nets' Metal4 and Metal5 guides.
+  The flow has no setting that confines the router there. A reroute of only those nets with the
+  router limited to Metal4 and Metal5 did not converge (134 violations after three
+  passes, run r04). `scripts/check_routed.tcl` fails on it, and the row `check_routed.clock_layers` stands
+  in `signoff/pending`.
+- The four slew buffers of the second routed repair round were renamed on the database after
+  run r06 (their first names began with a digit), so a fresh `make signoff` gives them the new
+  names directly. The first round's database was not built again after the second round was
+  added, because the first round runs unchanged without `ECO_ESTIMATE`.
+- PHASE_STATES = 8 departs from the rule of the nearest cell count. Four states come nearer
+  31,000 cells (32,025 against 41,984 at synthesis) but do not decode this channel (bit error
+  rate 2.4e-2 after 6 iterations at 9 dB), see "Run Record: PHASE_STATES Trial" in `runs/`.
+- The cell count is about a third over the 31,000 estimate, within the 62,000 ceiling.
+- The schedule needs a rule that the plan does not state: a first detector pass waits until an
+  older burst has completed three passes (doc/spec.rst).
+- Not checked: the DRC deck's density rules (the sign-off notes that it left them out), the
+  insides of the kit's SRAM macros (black boxes to DRC and LVS), and antennas on the SRAM pins
+  beyond what the SRAM LEFs state. Fast-corner figures on SRAM paths rest on the kit's
+  fast_1p32V_m55C view, 15 C colder than the cells' corner. The Liberty and SPEF views come
+  from the platform's single nominal RC rule file, and are estimates to that extent.
 
 ## Use
 
@@ -80,9 +104,19 @@ It runs the sign-off checks of the sources (lock, design, bench, mutants, covera
 four-state reset check, the flow through detailed placement, the floorplan and scan check,
 the scan shift simulation and the early sign-off of the placed database.
 
-Other targets: `make place` (flow through detailed placement), `make check_floorplan`,
-`python3 model/gen_cases.py` (regenerates `tests/cases/`), `python3 model/schedule.py`
-(schedule simulation).
+`make signoff` builds the block from a clean checkout to GDS and the hand-off views, and then
+runs the full sign-off and the project's own checks on the result: the routed payload rules
+(`make check_routed`), the planted faults that each of those rules must catch
+(`make check_routed_faults`), the clock report on the extracted tree (`make clock_report`), the
+scan shift simulation of the final netlist and the four-state reset check. It takes about
+four hours with 8 threads, and `SIGNOFF_RECORD=1` also writes `runs/signoff.csv`.
+
+Other targets: `make place`, `make cts`, `make route_global`, `make route_detail`, `make eco`,
+`make final` (GDS), `make views` (LEF, Liberty, SPEF, netlist and SDC in `build/flow/views/`),
+`make check_floorplan`, `python3 model/gen_cases.py` (regenerates `tests/cases/`),
+`python3 model/schedule.py` (schedule simulation), and
+`openroad -exit -no_init scripts/power_sources.tcl` (regenerates the IR feed points in
+`signoff/situla_idd.sources.toml` from `build/flow/4_pdn.odb`).
 
 ## Layout of the repository
 
@@ -95,6 +129,6 @@ Other targets: `make place` (flow through detailed placement), `make check_floor
 | `constraints/` | SDC by mode |
 | `flow/` | Flow scripts by stage, `flow/config.mk` for settings |
 | `scripts/` | The project's own checks |
-| `signoff/` | Sign-off configuration and the specification's limits |
-| `doc/` | Specification, interface, integration notes, review record |
-| `runs/` | Run table and run records |
+| `signoff/` | Sign-off configuration, the specification's limits and the open items |
+| `doc/` | Specification, interface, integration notes, back end, power grid, scan, review record |
+| `runs/` | Run table, run records, layout picture and `signoff.csv` |
