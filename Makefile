@@ -20,7 +20,7 @@ export SYNTH_PERIOD_PS ABC_DRIVER_CELL ABC_LOAD_FF
 export CORE_UTILIZATION DIE_ASPECT DIE_WIDTH DIE_HEIGHT NOTCH_FRACTION CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO
 export CORRIDOR_WIDTH CHANNEL_HEIGHT PIN_PITCH_TRACKS PIN_LENGTH
 export SCAN_CHAINS_CORE SCAN_CHAINS_SWITCH
-export PLACE_DENSITY PLACE_TIMING_DRIVEN PLACE_REPAIR_TIMING PLACE_SETUP_MARGIN
+export PLACE_DENSITY PLACE_TIMING_DRIVEN PLACE_REPAIR_TIMING PLACE_SETUP_MARGIN MACRO_REPEATER_UM
 export ROUTE_THREADS
 
 SDC_FUNC  := constraints/situla_idd_func.sdc
@@ -87,7 +87,7 @@ $(eval $(call stamp,5_gpl,$(B)/4_pdn.odb $(SETUP) flow/place_global.tcl flow/sca
 $(B)/5_gpl.odb: $(B)/stamps/5_gpl.sum
 	$(call run,5_gpl,$(OPENROAD) flow/place_global.tcl)
 
-$(eval $(call stamp,6_dpl,$(B)/5_gpl.odb $(SETUP) flow/place_detail.tcl $(SDC_FUNC),PLACE_REPAIR_TIMING PLACE_SETUP_MARGIN OPENROAD_VERSION))
+$(eval $(call stamp,6_dpl,$(B)/5_gpl.odb $(SETUP) flow/place_detail.tcl flow/macro_repeaters.tcl $(SDC_FUNC),PLACE_REPAIR_TIMING PLACE_SETUP_MARGIN MACRO_REPEATER_UM MACRO_HALO OPENROAD_VERSION))
 $(B)/6_dpl.odb: $(B)/stamps/6_dpl.sum
 	$(call run,6_dpl,$(OPENROAD) flow/place_detail.tcl)
 
@@ -150,7 +150,7 @@ check_routed: $(B)/final.odb
 	$(call run,check_routed,env CHECK_DB=$(B)/final.odb $(OPENROAD) scripts/check_routed.tcl)
 
 clock_report: $(B)/final.odb
-	$(call run,clock_report,env CLOCK_DB=$(B)/final.odb CLOCK_PARASITICS=slow_1p08V_125C=$(B)/9_eco2.spef,fast_1p32V_m40C=$(B)/9_eco2.spef CLOCK_REPORT=$(B)/reports/10_clock.rpt $(OPENROAD) scripts/clock_report.tcl)
+	$(call run,clock_report,env CLOCK_DB=$(B)/final.odb CLOCK_PARASITICS=slow_1p08V_125C=$(B)/9_eco2.slow_1p08V_125C.spef,fast_1p32V_m40C=$(B)/9_eco2.fast_1p32V_m40C.spef CLOCK_REPORT=$(B)/reports/10_clock.rpt $(OPENROAD) scripts/clock_report.tcl)
 
 # Each routed check once more on a copy with one planted fault, which it
 # must report

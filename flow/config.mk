@@ -61,6 +61,10 @@ PLACE_TIMING_DRIVEN = 1
 PLACE_REPAIR_TIMING = 1
 PLACE_SETUP_MARGIN  = 0.0
 
+# A net from one driver to one SRAM input pin, longer than this from driver
+# to pin, gets a repeater just outside the macro's halo (flow/macro_repeaters.tcl).
+MACRO_REPEATER_UM   = 200
+
 # --------------------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------------------

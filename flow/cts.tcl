@@ -14,7 +14,7 @@ apply_padding
 
 # Non-leaf clock nets on Metal4 and Metal5, estimated on those layers
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-set_wire_rc -clock -layers {Metal4 Metal5}
+set_corner_rc {Metal4 Metal5}
 
 proc um {units} {
     return [expr {double($units) / $::dbu}]

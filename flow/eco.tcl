@@ -17,22 +17,12 @@ read_constraints constraints/situla_idd_func.sdc
 set block [ord::get_db_block]
 apply_padding
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-set rcx_rules $platform_dir/rcx_patterns.rules
 
-# Extraction drops the router's patches from the database in memory, so it
-# runs in a session of its own that writes a SPEF, and this session reads
-# that SPEF for every corner.
+# Extraction as the sign-off makes it, read for every corner at the
+# sign-off's capacitance scale (setup.tcl, extract_corners)
 proc extracted {database name} {
-    set script $::build_dir/$name.extract.tcl
-    set channel [open $script w]
-    puts $channel "read_db $database"
-    puts $channel "extract_parasitics -ext_model_file $::rcx_rules"
-    puts $channel "write_spef $::build_dir/$name.spef"
-    close $channel
-    exec openroad -exit -no_init -threads 4 $script >@ stdout 2>@ stderr
-    foreach corner [dict keys $::corners] {
-        read_spef -corner $corner $::build_dir/$name.spef
-    }
+    extract_corners $database $name
+    read_corner_spefs $name
 }
 
 proc worst_slack {delay scene} {
@@ -249,6 +239,9 @@ if {$touched > 0} {
     extracted $build_dir/$eco_to.odb $eco_to
 } else {
     file copy -force $build_dir/$eco_from.spef $build_dir/$eco_to.spef
+    foreach corner [dict keys $corners] {
+        file copy -force $build_dir/$eco_from.$corner.spef $build_dir/$eco_to.$corner.spef
+    }
 }
 set after [slack_line]
 puts "extracted after repair: $after"

@@ -21,8 +21,15 @@ unset_case_analysis [get_ports test_mode]
 # Port buffers
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
-# Electrical repair, then legal placement
-repair_design
+# Repeaters beside the SRAM pins of long single-load nets
+source flow/macro_repeaters.tcl
+set repeaters [insert_macro_repeaters $::env(MACRO_REPEATER_UM) $::env(MACRO_HALO)]
+puts "macro repeaters: $repeaters"
+
+# Electrical repair, then legal placement. Long placed wires come out longer
+# once routed, so the repair keeps a tenth of each slew and capacitance
+# limit in hand.
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 
 # Chained rebuffer cells

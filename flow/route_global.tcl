@@ -16,7 +16,7 @@ apply_padding
 # The reserved Metal5 tracks and the notch are obstructions in the
 # database and need no setting here.
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-set_wire_rc -clock -layers {Metal4 Metal5}
+set_corner_rc {Metal4 Metal5}
 
 # Capacity kept back per layer
 # Crowding Metal2 slows detailed routing most, and a quarter of Metal5 is

@@ -58,9 +58,111 @@ set dont_use_cells {
 # Stage database
 # --------------------------------------------------------------------------
 
+# --------------------------------------------------------------------------
+# Parasitics at the sign-off's RC
+# --------------------------------------------------------------------------
+
+# The sign-off extracts the routed block with the kit's rule file and these
+# resistances per cut (ohms), and scales all capacitance by 1.12 at the slow
+# corner (max RC) and by 0.88 at the fast one (min RC), as its parasitics
+# step writes them (signoff help timing, "corners, parasitics"). Every
+# estimate and extraction of the flow uses the same figures per corner, so
+# that each repair stage sees the slews and delays that the sign-off sees.
+set rc_cap_scale {
+    slow_1p08V_125C 1.12
+    typ_1p20V_25C   1.00
+    fast_1p32V_m40C 0.88
+}
+set cut_ohms {
+    Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
+}
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# Per-micron wire RC of the platform's correlated table, before scaling
+# (resistance in kohm, capacitance in pF)
+set layer_rc {
+    Metal1 {8.54576E-03 1e-10}
+    Metal2 {2.53519E-03 1.69121E-04}
+    Metal3 {1.54329E-03 1.82832E-04}
+    Metal4 {6.31424E-04 1.66454E-04}
+    Metal5 {6.84051E-04 8.57431E-05}
+}
+set signal_wire_rc {2.07259E-03 1.73072E-04}
+
+# Wire RC of each loaded corner, with the clock nets' estimate taken over
+# the given layers
+proc set_corner_rc {{clock_layers {}}} {
+    source $::platform_dir/setRC.tcl
+    foreach corner [dict keys $::corners] {
+        set scale [dict get $::rc_cap_scale $corner]
+        dict for {layer rc} $::layer_rc {
+            lassign $rc res cap
+            set_layer_rc -corner $corner -layer $layer -resistance $res \
+                -capacitance [expr {$cap * $scale}]
+        }
+        foreach via {Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
+            set_layer_rc -corner $corner -via $via \
+                -resistance [expr {[dict get $::cut_ohms $via] / 1000.0}]
+        }
+        lassign $::signal_wire_rc res cap
+        set_wire_rc -corner $corner -signal -resistance $res -capacitance [expr {$cap * $scale}]
+        if {[llength $clock_layers] > 0} {
+            set_wire_rc -corner $corner -clock -layers $clock_layers
+        } else {
+            set_wire_rc -corner $corner -clock -resistance $res -capacitance [expr {$cap * $scale}]
+        }
+    }
+}
+
+# Extraction as the sign-off makes it, in a session of its own (extraction
+# drops the router's patches from the database in memory): one nominal SPEF,
+# and one per corner with its capacitance scale in the SPEF's unit line.
+proc extract_corners {database name} {
+    set script $::build_dir/$name.extract.tcl
+    set channel [open $script w]
+    puts $channel "read_db $database"
+    dict for {layer ohms} $::cut_ohms {
+        puts $channel "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
+    }
+    puts $channel "define_process_corner -ext_model_index 0 X"
+    puts $channel "extract_parasitics -ext_model_file $::rcx_rules"
+    puts $channel "write_spef $::build_dir/$name.spef"
+    close $channel
+    exec openroad -exit -no_init -threads 4 $script >@ stdout 2>@ stderr
+    foreach corner [dict keys $::corners] {
+        set scale [dict get $::rc_cap_scale $corner]
+        set source [open $::build_dir/$name.spef]
+        set target [open $::build_dir/$name.$corner.spef w]
+        set found 0
+        for {set line_no 0} {$line_no < 40 && !$found} {incr line_no} {
+            if {[gets $source line] < 0} break
+            if {$line eq "*C_UNIT 1 PF"} {
+                set line "*C_UNIT $scale PF"
+                set found 1
+            }
+            puts $target $line
+        }
+        if {!$found} {
+            close $source
+            close $target
+            error "extract_corners: no line *C_UNIT 1 PF in the header of $name.spef"
+        }
+        fcopy $source $target
+        close $source
+        close $target
+    }
+}
+
+# Read the per-corner SPEFs of a stage
+proc read_corner_spefs {name} {
+    foreach corner [dict keys $::corners] {
+        read_spef -corner $corner $::build_dir/$name.$corner.spef
+    }
+}
+
 # Layer RC and cells kept from repair, once a design is linked
 proc set_layers {} {
-    source $::platform_dir/setRC.tcl
+    set_corner_rc
     set_dont_use $::dont_use_cells
 }
 

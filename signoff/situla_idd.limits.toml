@@ -83,3 +83,9 @@ max = 13500
 [[goal]]
 figure = "bench_latency_cycles"    # FIGURE latency_cycles, single-burst run
 max = 25600
+
+# Outline fixed at RTL freeze: 2,407.20 x 1,504.44 um from 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 3621400
+max = 3621600
