@@ -1042,13 +1042,17 @@ closed before its first pass may start runs no pass and delays nothing. The runs
      - Beats held and released without loss
    * - ``reset_core_load``
      - ``rst_core_n`` alone while bursts load and decode
-     - Core reset, access in the first cycle after it
+     - Core reset, access on both ports in the first cycle after it
    * - ``reset_core_delivery``
-     - ``rst_core_n`` alone with a burst on the east port
-     - Abort status word, framing after the reset
+     - ``rst_core_n`` alone with a burst on the east port, ``dec_ready`` low through the reset
+       and high from the release
+     - Held word taken in the first cycle after the release, abort status word, framing after
+       the reset
    * - ``reset_switch_load``
-     - ``rst_sw_n`` alone while bursts load and decode
-     - Kept bursts delivered after the reset
+     - ``rst_sw_n`` alone twice while bursts load and decode, first while burst 1 loads into a
+       free context at one beat per cycle
+     - West beat taken in the first cycle after the release, kept bursts delivered after the
+       reset
    * - ``reset_switch_delivery``
      - ``rst_sw_n`` alone with a burst on the east port
      - Dropped burst, framing after the reset
@@ -1061,3 +1065,100 @@ images after every pass (Situla-IDD Reference Model, section 4), and run the out
 both clocks through pushes, backpressure and each reset alone. The bank
 switch assertion checks that no context is held by both engines. The model's own checks are
 described in the Situla-IDD Reference Model, section 7.
+
+11.1 First Cycle after a Reset
+------------------------------
+
+Each reset alone strikes in mid-traffic, and both ports are accessed in the first cycle after
+its release. In the four ``reset_*`` runs the bench offers a west beat and holds ``dec_ready``
+at 1 at the first edge of each clock after the release, and it fails the run when either is
+missing. The outcomes checked from that cycle on are given in the following table, with the
+cycle seen in the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 24 38 18
+
+   * - Reset
+     - Port
+     - Runs
+     - Outcome checked
+     - Seen
+   * - ``rst_core_n``
+     - West
+     - ``reset_core_load``, ``reset_core_delivery``
+     - The resent start beat, on offer from the release, is taken by the fourth ``clk_core``
+       edge, because ``sym_ready`` rises within three cycles. Its burst decodes intact.
+     - Taken at edge 4
+   * - ``rst_core_n``
+     - East
+     - ``reset_core_delivery``
+     - The word held through the reset is taken at the first ``clk_sw`` edge, the abort status
+       word follows, and the next burst opens with ``dec_sob``.
+     - Taken at edge 1
+   * - ``rst_sw_n``
+     - West
+     - ``reset_switch_load``
+     - With burst 1 loading into a free context, the beat offered in the first ``clk_core``
+       cycle is taken at that edge.
+     - Taken at edge 1
+   * - ``rst_sw_n``
+     - East
+     - ``reset_switch_load``, ``reset_switch_delivery``
+     - ``dec_valid`` is 0 during the reset, and the first word after the release has ``dec_sob``
+       at 1 and belongs to a burst that may come first.
+     - ``dec_valid`` 0 at edge 1
+
+In ``reset_core_load`` the east port presents no word at the first ``clk_sw`` edge, so that run
+checks only that the next burst opens with ``dec_sob``. A word lost in the first cycle after
+``rst_core_n`` is caught first by the hold rule of the interface specification, section 3.
+
+11.2 Equivalent Mutants
+-----------------------
+
+The sign-off's mutant check draws 30 mutants over all modules and 20 in control logic. Six of
+them survive every run, and none of them can change an output of the block. Each was also
+built into a copy of the RTL and run through all twelve bench runs, with every macro access,
+every east word, ``sym_ready`` and the detector's outputs traced in every cycle. The traces
+matched the unchanged design's except where the following table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Mutant, as the check prints it
+     - Reason it is equivalent
+   * - 25, ``rtl/clock_gate.v:13``, test enable stuck at 1 at pin SCE of ``u_cg_det.u_cell``
+     - The detector clock then runs while the detector is idle. The clock gate only saves
+       power. Every detector register either loads under a launch, an issued symbol or a
+       pipeline token, or is a pipeline stage that is read only under a token and is refilled
+       before the next pass uses it. The detector's outputs matched in every cycle.
+   * - 30, ``rtl/detector.v:503``, ``fmd_addr[0]`` inverted in ``store_beat <= 9'd0``
+     - The bit inverts when a pass is launched. No forward metric access is pending then, so
+       ``fmd_en`` stays 0 until the first store, which loads ``fmd_addr`` again. The bank
+       switch registers enable and address together, so the wrong address reaches the FMD macro
+       only with its enable low. The traces differed only in ``fmd_addr`` in cycles with
+       ``fmd_en`` at 0.
+   * - 31, ``rtl/detector.v:539``, ``token_backward[8]`` stuck at 1 in ``recompute_second``
+     - The mutant also loads ``even_forward`` and ``output_forward`` on even symbols of the
+       forward recursion. Forward symbols write no DEX word, and in the backward recursion the
+       even symbol of each beat loads both registers before the output stage uses them. The
+       detector's outputs matched in every cycle.
+   * - 91, ``rtl/detector_cursor.v:192``, ``backward0_pad`` stuck at 0 in ``backward0_enters``
+     - It acts only on a backward symbol whose two bits are both padding and whose padding
+       position equals the last kept bit of the padding couple. That needs three padding
+       bits at a phase without parity (for example RATE 3 with N = 8k + 5) and the second
+       iteration or later. The extra XDD read then feeds only the padding bits, whose priors
+       are forced to 0, and the next symbol reads its own couple afresh. No present case has
+       such a burst, so the traces matched.
+   * - 93, ``rtl/detector_cursor.v:159``, ``forward1_position == 2'd0`` stuck at 1 in
+       ``forward1_starts``
+     - The forward recursion then reads the XDD word of bit 1's couple for every symbol, not
+       only when bit 1 starts a couple. Such a read repeats the address of the read before it,
+       and no unit writes the context's XDD bank while the detector holds the context, so the
+       same word arrives. The traces held 70,915 extra XDD reads, each with the address and
+       data of the read before it, and matched otherwise.
+   * - 105, ``rtl/detector.v:106``, ``phase == GAP`` stuck at 1 in ``enter_backward``
+     - ``gap_count`` is written only in the GAP state and on entry to it, and it holds 0 from
+       reset or 3 after a pass anywhere else. It is therefore 2 only in GAP. The detector's
+       outputs matched in every cycle.

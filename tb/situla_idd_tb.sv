@@ -26,6 +26,7 @@ module situla_idd_tb;
   localparam int          DRAIN_CYCLES  = 3000;
   localparam int          SYMBOL_WAIT   = 4;
   localparam int          SPREAD_LIMIT  = 16;
+  localparam int          READY_EDGES   = 4;
   localparam realtime     SW_PERIOD     = 10.0;
   localparam realtime     SW_PHASE      = 3.3;
   localparam realtime     DRIVE_DELAY   = 1.0;
@@ -144,6 +145,17 @@ module situla_idd_tb;
   int          switch_word       = 0;
   int          switch_min_drop   = 0;
   int          switch_max_drop   = 0;
+
+  // First cycle after a reset alone. Each count is the edge number of its
+  // clock since the release, 0 when nothing is followed.
+  bit          first_access      = 1'b0;
+  int          core_west_edge    = 0;
+  int          core_east_edge    = 0;
+  int          switch_west_edge  = 0;
+  int          switch_east_edge  = 0;
+  bit          west_flowing      = 1'b0;
+  bit          switch_sob_due    = 1'b0;
+  bit          held_through      = 1'b0;
 
   // ==========================================================================
   // Port activity
@@ -478,6 +490,60 @@ module situla_idd_tb;
     $display("switch reset: %0d queued bursts, up to %0d of them may drop, at least %0d must", expected.size(), switch_max_drop, switch_min_drop);
   endfunction
 
+  // --------------------------------------------------------------------------
+  // First cycle after a reset alone. The reset runs offer a west beat and
+  // hold dec_ready high at the first edge of each clock after the release.
+  // After rst_core_n the resent start beat waits for sym_ready, which rises
+  // within three cycles, so the beat is taken by edge READY_EDGES. The east
+  // port is not reset by rst_core_n, so a word held through that reset goes
+  // at the first edge. After rst_sw_n the first east word opens a burst.
+  // --------------------------------------------------------------------------
+  function automatic void west_after_core_reset(logic taken);
+    if (core_west_edge == 1) begin
+      $display("first clk_core cycle after rst_core_n rose: sym_valid %0b, sym_ready %0b", sym_valid, sym_ready);
+      if (first_access && !(sym_valid && in_lines[west_position][32]))
+        fail("bench: no start beat on offer in the first clk_core cycle after rst_core_n rose");
+    end
+    if (core_west_edge == READY_EDGES && !sym_ready)
+      fail($sformatf("sym_ready is still low %0d clk_core edges after rst_core_n rose", READY_EDGES));
+    if (taken)
+      $display("beat taken at clk_core edge %0d after rst_core_n rose", core_west_edge);
+    core_west_edge = (taken || core_west_edge == READY_EDGES) ? 0 : core_west_edge + 1;
+  endfunction
+
+  function automatic void east_after_core_reset();
+    $display("first clk_sw cycle after rst_core_n rose: dec_ready %0b, dec_valid %0b", dec_ready, dec_valid);
+    if (first_access && !dec_ready)
+      fail("bench: dec_ready is low in the first clk_sw cycle after rst_core_n rose");
+    if (held_through && !(dec_valid && dec_ready))
+      fail("the word held through rst_core_n is not taken in the first clk_sw cycle after the release");
+    core_east_edge = 0;
+  endfunction
+
+  function automatic void west_after_switch_reset(logic taken);
+    if (switch_west_edge == 1) begin
+      $display("first clk_core cycle after rst_sw_n rose: sym_valid %0b, sym_ready %0b", sym_valid, sym_ready);
+      if (first_access && !sym_valid)
+        fail("bench: no beat on offer in the first clk_core cycle after rst_sw_n rose");
+      if (west_flowing && !taken)
+        fail("the west port did not take the beat offered in the first clk_core cycle after rst_sw_n rose, with its burst loading into a free context");
+      west_flowing = 1'b0;
+    end
+    if (taken) begin
+      $display("beat taken at clk_core edge %0d after rst_sw_n rose", switch_west_edge);
+      switch_west_edge = 0;
+    end else
+      switch_west_edge++;
+  endfunction
+
+  function automatic void east_after_switch_reset();
+    $display("first clk_sw cycle after rst_sw_n rose: dec_ready %0b, dec_valid %0b", dec_ready, dec_valid);
+    if (first_access && !dec_ready)
+      fail("bench: dec_ready is low in the first clk_sw cycle after rst_sw_n rose");
+    switch_sob_due = 1'b1;
+    switch_east_edge = 0;
+  endfunction
+
   // ==========================================================================
   // West driver
   // ==========================================================================
@@ -546,6 +612,10 @@ module situla_idd_tb;
     core_reset_edges = rst_core_n ? 0 : core_reset_edges + 1;
     if (!rst_core_n && sym_ready && (powered || core_reset_edges > 2))
       fail("sym_ready is high while rst_core_n is low");
+    if (core_west_edge > 0)
+      west_after_core_reset(taken);
+    if (switch_west_edge > 0)
+      west_after_switch_reset(taken);
 
     if (taken) begin
       west_take(in_lines[west_position]);
@@ -627,6 +697,16 @@ module situla_idd_tb;
         fail($sformatf("east word changed while refused: was %s, now valid %0b %s",
                        show(held_data, held_sob, held_status), dec_valid, show(dec_data, dec_sob, dec_status)));
 
+      if (core_east_edge > 0)
+        east_after_core_reset();
+      if (switch_east_edge > 0)
+        east_after_switch_reset();
+      if (switch_sob_due && dec_valid && dec_ready) begin
+        switch_sob_due = 1'b0;
+        if (!dec_sob)
+          fail({"first east word after rst_sw_n rose does not open a burst: ", show(dec_data, dec_sob, dec_status)});
+      end
+
       if (dec_valid && dec_ready)
         east_word(dec_data, dec_sob, dec_status);
 
@@ -688,6 +768,8 @@ module situla_idd_tb;
     quiet_point();
     rst_core_n = 1'b1;
     core_reset_released();
+    core_west_edge = 1;
+    core_east_edge = 1;
     $display("rst_core_n high at %0.1f ns", $realtime);
   endtask
 
@@ -701,6 +783,8 @@ module situla_idd_tb;
     #(width);
     quiet_point();
     rst_sw_n = 1'b1;
+    switch_west_edge = 1;
+    switch_east_edge = 1;
     $display("rst_sw_n high at %0.1f ns", $realtime);
   endtask
 
@@ -811,15 +895,23 @@ module situla_idd_tb;
     if (!dec_valid)
       fail("no word on the east port before the core reset");
     strike_core(150.0);
-    repeat (40) @(posedge clk_sw);
+
+    // dec_ready rises with the release, so the held word goes in the first cycle
+    held_through = 1'b1;
     ready_mode = READY_HIGH;
+    dec_ready = 1'b1;
     drain();
     if (aborts != 1 || old_words != 1)
       fail($sformatf("expected the word on the port, then one abort status word; saw %0d words and %0d aborts", old_words, aborts));
   endtask
 
-  // rst_sw_n alone while bursts load and decode
+  // rst_sw_n alone while bursts load and decode. Burst 1 loads into a free
+  // context at one beat per cycle, so the west port must take a beat in the
+  // first cycle after the first release.
   task automatic run_reset_switch_load();
+    wait_sent(burst_line[1] + 1);
+    west_flowing = 1'b1;
+    strike_switch(85.0, 1'b1);
     wait_sent(burst_line[2] + burst_size[2] / 2);
     strike_switch(150.0, 1'b1);
     drain();
@@ -894,6 +986,7 @@ module situla_idd_tb;
     void'($value$plusargs("pace=%d", pace));
     void'($value$plusargs("cases=%s", case_folder));
     dynamic = test_name.substr(0, 4) == "reset" || test_name == "fifo_full";
+    first_access = test_name.substr(0, 4) == "reset";
     if (finished)
       wait (0);
     $display("test %s, case %s, one beat per %s cycles, clk_core %0.3f ns, clk_sw %0.1f ns, seed %0d",
@@ -945,6 +1038,11 @@ module situla_idd_tb;
       "fifo_full":             run_fifo_full();
       default:                 run_stream();
     endcase
+
+    if (switch_west_edge > 0)
+      fail("the beat on offer in the first clk_core cycle after rst_sw_n rose was never taken");
+    if (switch_sob_due)
+      fail("no east word after rst_sw_n rose");
 
     if (!finished) begin
       finished = 1'b1;
