@@ -27,6 +27,7 @@ SDC_FUNC  := constraints/situla_idd_func.sdc
 SDC_SHIFT := constraints/situla_idd_shift.sdc
 
 .PHONY: all synth floorplan scan pdn place_global place_detail place cts route_global route_detail eco final views
+.PHONY: check_views check_views_faults views_copy layout_picture
 .PHONY: check_floorplan check_routed check_routed_faults clock_report signoff ci clean FORCE
 all: views
 
@@ -114,7 +115,12 @@ $(eval $(call stamp,9_eco2,$(B)/9_eco.odb $(SETUP) flow/eco.tcl $(SDC_FUNC),ROUT
 $(B)/9_eco2.odb: $(B)/stamps/9_eco2.sum
 	$(call run,9_eco2,env ECO_FROM=9_eco ECO_TO=9_eco2 ECO_ESTIMATE=placement $(OPENROAD) flow/eco.tcl)
 
-$(eval $(call stamp,10_final,$(B)/9_eco2.odb $(SETUP) flow/finish.tcl,OPENROAD_VERSION KLAYOUT_VERSION))
+# Last misses of the extracted timing, by cell sizing judged on the SPEF
+$(eval $(call stamp,9_eco3,$(B)/9_eco2.odb $(SETUP) flow/eco_size.tcl $(SDC_FUNC),ROUTE_THREADS OPENROAD_VERSION))
+$(B)/9_eco3.odb: $(B)/stamps/9_eco3.sum
+	$(call run,9_eco3,env ECO_FROM=9_eco2 ECO_TO=9_eco3 $(OPENROAD) flow/eco_size.tcl)
+
+$(eval $(call stamp,10_final,$(B)/9_eco3.odb $(SETUP) flow/finish.tcl,OPENROAD_VERSION KLAYOUT_VERSION))
 $(B)/final.odb: $(B)/stamps/10_final.sum
 	$(call run,10_final,$(OPENROAD) flow/finish.tcl)
 
@@ -132,7 +138,7 @@ place:        place_detail
 cts:          $(B)/7_cts.odb
 route_global: $(B)/8_grt.odb
 route_detail: $(B)/9_drt.odb
-eco:          $(B)/9_eco2.odb
+eco:          $(B)/9_eco3.odb
 final:        $(B)/final.odb
 views:        $(B)/views/$(DESIGN).lef
 
@@ -150,12 +156,29 @@ check_routed: $(B)/final.odb
 	$(call run,check_routed,env CHECK_DB=$(B)/final.odb $(OPENROAD) scripts/check_routed.tcl)
 
 clock_report: $(B)/final.odb
-	$(call run,clock_report,env CLOCK_DB=$(B)/final.odb CLOCK_PARASITICS=slow_1p08V_125C=$(B)/9_eco2.slow_1p08V_125C.spef,fast_1p32V_m40C=$(B)/9_eco2.fast_1p32V_m40C.spef CLOCK_REPORT=$(B)/reports/10_clock.rpt $(OPENROAD) scripts/clock_report.tcl)
+	$(call run,clock_report,env CLOCK_DB=$(B)/final.odb CLOCK_PARASITICS=slow_1p08V_125C=$(B)/9_eco3.slow_1p08V_125C.spef,fast_1p32V_m40C=$(B)/9_eco3.fast_1p32V_m40C.spef CLOCK_REPORT=$(B)/reports/10_clock.rpt $(OPENROAD) scripts/clock_report.tcl)
 
 # Each routed check once more on a copy with one planted fault, which it
 # must report
 check_routed_faults: $(B)/final.odb
 	$(call run,check_routed_faults,env CHECK_DB=$(B)/final.odb $(OPENROAD) scripts/check_routed_faults.tcl)
+
+# Hand-off views read back and held to the routed database
+check_views: $(B)/views/$(DESIGN).lef
+	$(call run,check_lef,env CHECK_DB=$(B)/final.odb $(OPENROAD) scripts/check_lef.tcl)
+	$(call run,check_liberty,$(OPENROAD) scripts/check_liberty.tcl)
+
+check_views_faults: $(B)/views/$(DESIGN).lef
+	$(call run,check_views_faults,env CHECK_DB=$(B)/final.odb $(OPENROAD) scripts/check_views_faults.tcl)
+
+# Built LEF and Liberty copied into views/ for committing
+views_copy: $(B)/views/$(DESIGN).lef
+	tclsh scripts/copy_views.tcl
+
+# Layout picture of the README
+PICTURE_PNG ?= $(B)/reports/layout.png
+layout_picture: $(B)/final.odb
+	$(call run,layout_picture,env PICTURE_DB=$(B)/final.odb PICTURE_PNG=$(PICTURE_PNG) $(OPENROAD) scripts/layout_picture.tcl)
 
 # ==========================================================================
 # Sign-off
@@ -171,6 +194,8 @@ signoff: views
 	$(MAKE) --no-print-directory check_routed || failed=1; \
 	$(MAKE) --no-print-directory check_routed_faults || failed=1; \
 	$(MAKE) --no-print-directory clock_report || failed=1; \
+	$(MAKE) --no-print-directory check_views || failed=1; \
+	$(MAKE) --no-print-directory check_views_faults || failed=1; \
 	python3 scripts/scan_shift.py --odb $(B)/final.odb || failed=1; \
 	scripts/xcheck.sh || failed=1; \
 	exit $$failed

@@ -1,7 +1,7 @@
 ..
    ==========================================================================
    integration.rst
-   Views, supplies, keep-outs, clocks and budgets for the chip
+   Views, pins, clocks, resets, scan and power for the chip
    ==========================================================================
 
 ==================================
@@ -11,129 +11,334 @@ Situla-IDD Integration Notes
 1. Block
 ========
 
-Situla-IDD is delivered as one hard block, ``situla_idd``, placed four times on the chip, once
-per carrier group. It is a 1.6:1 rectangle with a notch at its north-east corner, and holds ten
-SRAM macros and the standard cells flat. The outline was fixed at RTL freeze (commit b5ae10e)
-at 2,407.20 x 1,504.44 um with a notch of 481.44 x 302.40 um, and the Situla-IDD
-Specification, section 8.1, gives the equation that fixed it. Its function and ports
-are given in the Situla-IDD Interface Specification.
+Situla-IDD is delivered as one hard block, ``situla_idd``, which the chip places four times,
+once per carrier group. The block is a rectangle of 2,407.20 x 1,504.44 um with a notch of
+481.44 x 302.40 um cut out of its north-east corner, and holds ten SRAM macros and the standard
+cells flat. The outline was fixed at RTL freeze (commit b5ae10e). Its function, stream formats and
+reset behaviour are given in the Situla-IDD Interface Specification.
 
-2. Deliverables
-===============
+The block is not signed off. The open items stand in the README and in the sign-off's list of
+open items. Figures in these notes carry the name of the run that measured them, as listed in the
+Situla-IDD Run Table. Runs r06 and r07 are full runs of the frozen RTL, and the views kept in
+``views/`` come from the routed database of run r07.
 
-The block is handed over as the views of the following table. Each view is built by make from
-the routed database, from a clean checkout with the installed tools and the kit. ``make views``
-writes them into ``build/flow/views/``, and ``make final`` writes the GDS as
-``build/flow/final.gds``.
+2. Views
+========
+
+The block is handed over as the views of the following table. ``make views`` writes every view
+but the GDS into ``build/flow/views/`` from the routed database, and ``make final`` writes the
+GDS. ``scripts/copy_views.tcl`` copies the LEF and the three Liberty views into ``views/``, where
+they are kept under version control. The sign-off compares the kept views with the ones that its
+run builds.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 68
+   :widths: 14 38 48
 
    * - View
-     - Format
+     - File
      - Content
-   * - Layout
-     - GDS
-     - Full layout, the SRAM macros included
    * - Abstract
-     - LEF
-     - Outline, pins, supply pins on TopMetal1 and obstructions on Metal1 to TopMetal1. The
-       reserved Metal5 tracks and the notch are left open.
+     - ``views/situla_idd.lef``
+     - Outline, footprint, pins and obstructions (section 2.1)
    * - Timing
-     - Liberty
-     - Timing model of the functional mode at slow_1p08V_125C and fast_1p32V_m40C, the
-       latter with the SRAMs' fast_1p32V_m55C view
-   * - Pin order
-     - Text
-     - ``flow/pin_order.cfg``, the pins of each edge with their layer, in order
+     - ``views/situla_idd_slow_1p08V_125C.lib``, ``views/situla_idd_typ_1p20V_25C.lib``,
+       ``views/situla_idd_fast_1p32V_m40C.lib``
+     - Timing model of the functional mode at each corner (section 2.2)
+   * - Layout
+     - ``build/flow/final.gds``
+     - Full layout with the kit's SRAM layouts
    * - Netlist
-     - Verilog
-     - Routed netlist with the scan chains and the clock tree
+     - ``build/flow/views/situla_idd.v``
+     - Routed netlist with the scan chains and the clock tree, fill cells left out
    * - Parasitics
-     - SPEF
-     - Extracted parasitics of the routed design at each timing corner
+     - ``build/flow/views/situla_idd.CORNER.spef``
+     - Parasitics of the routed design at each corner, from which the timing views were written
    * - Constraints
-     - SDC
-     - ``constraints/situla_idd_func.sdc`` and ``constraints/situla_idd_shift.sdc``
+     - ``constraints/situla_idd_func.sdc``, ``constraints/situla_idd_shift.sdc``
+     - Functional and scan shift constraints of the block
+   * - Pin order
+     - ``flow/pin_order.cfg``
+     - The pins of each edge with their layer, in order
 
-3. Supplies
-===========
+2.1 Abstract
+------------
 
-The block has two supply nets, VDD and VSS. The SRAMs' VDD! and VDDARRAY! pins are connected to
-VDD and their VSS! pins to VSS inside the block. The block's supply pins are its TopMetal1
-straps, which run vertically over the full core height and stop 1.64 um below the notch. They
-are 8.0 um wide and repeat every 50 um per net, with the first VDD strap centred 12.5 um east of
-the core origin and each VSS strap 25 um east of a VDD strap. The block draws no ring and uses
-no TopMetal2.
-
-The chip connects the block through TopVia2 wherever its horizontal TopMetal2 straps cross a
-block TopMetal1 strap of the same net. The block's IR figures assume chip straps of each net at
-most 200 um apart over the block (Situla-IDD Power Grid, section 6).
-
-4. Reserved Tracks and Notch
-============================
-
-Every fourth Metal5 track across the whole block belongs to the chip, for its telemetry and
-reset routing. The Metal5 tracks are 0.42 um apart and are counted from the core origin, which
-lies 7.56 um above the block's south edge. The reserved tracks therefore run east-west over the
-full width, with their centres at y = 0.84 + 1.68 k um from the south edge (k = 0, 1, 2 and so
-on). The block draws no shape on them, and the LEF leaves them open. A chip wire on a reserved
-track must be 0.20 um wide, the Metal5 minimum, because the block's Metal5 straps keep exactly
-the spacing to a wire of that width.
-
-The notch at the north-east corner is one fifth of the block's width by one fifth of its height,
-481.44 x 302.40 um on the frozen outline. It is kept for the chip's process and temperature
-monitor and holds no cell, wire, via or grid shape of the block on any layer.
-
-5. Clocks and Resets
-====================
-
-The block takes the clocks of the following table at its ports. There is no divided or
-generated clock. The demodulator's west port registers run on ``clk_core`` itself, and the
-switch's east port registers on ``clk_sw``.
+The LEF's SIZE is the full outline, 2,407.20 x 1,504.44 um, with its origin at the block's
+south-west corner. Its OVERLAP obstruction is the outline less the notch, in two rectangles, so
+the notch is free for the chip's process and temperature monitor. The obstructions are laid out
+as the following table gives.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 22 22 40
+   :widths: 20 80
 
-   * - Port
-     - Functional mode
-     - Shift mode
-     - Serves
+   * - Layer
+     - Obstruction
+   * - Metal1 to Metal4
+     - The footprint, less a spacing around each signal pin on its own layer
+   * - Metal5
+     - The footprint, less a band 0.64 um wide centred on each reserved track (section 9), with
+       a design rule width of 0.20 um
+   * - TopMetal1
+     - The footprint, less the supply pins and 1.64 um around each of them
+   * - TopMetal2
+     - None. The layer is the chip's.
+   * - Cut layers
+     - None. Both metals of every cut layer below TopVia2 are obstructed.
+
+The design rule width makes a router take the Metal5 obstruction as a minimum-width shape, so a
+0.20 um chip wire on a reserved track keeps 0.22 um from it against the 0.21 um rule. The
+obstruction covers every Metal5 shape of the block, and the open bands reach exactly to the
+edges of the block's wires on the neighbouring tracks. ``scripts/check_lef.tcl`` reads the LEF
+back in a fresh OpenROAD session and holds it to the routed database: outline and footprint, pin
+names, directions, layers and positions, the pin order, the supply pins and the IR feed points,
+the notch, the obstruction layers, the reserved tracks and the coverage of every wire, via and
+instance of the database.
+
+2.2 Timing Views
+----------------
+
+Each timing view is written by OpenROAD's ``write_timing_model`` in a session of its own, with
+only that corner's cell and SRAM libraries loaded, from the routed database with its parasitics
+extracted at the sign-off's RC for that corner. The sign-off's RC takes the platform's rule file
+with its own resistance per cut, and scales all capacitance by 1.12 at the slow corner, 1.00 at
+the typical corner and 0.88 at the fast corner. The constraints are the functional ones without
+their ``set_driving_cell`` statements, because a timing model counts a port's driver into every
+arc and the chip adds its own. The setup and hold constraints are scalar values, taken with an
+ideal edge at the port. Each port has the arcs of the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Ports
+     - Arcs
+   * - ``clk_core``, ``clk_sw``
+     - Clock, with the minimum and maximum clock tree path
+   * - ``sym_data``, ``sym_valid``, ``sym_sob``, ``sym_eob``, ``sym_cfg``
+     - Setup and hold against ``clk_core``
+   * - ``sym_ready``
+     - Clock to output from ``clk_core``
+   * - ``dec_ready``
+     - Setup and hold against ``clk_sw``
+   * - ``dec_data``, ``dec_valid``, ``dec_sob``, ``dec_status``
+     - Clock to output from ``clk_sw``
+   * - ``rst_core_n``, ``rst_sw_n``
+     - Setup of the release against the port's own clock, and no hold
+   * - ``scan_in[0]`` to ``scan_in[6]``, ``scan_out[0]`` to ``scan_out[6]``
+     - Setup and hold, or clock to output, at ``clk_core``
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - Setup and hold, or clock to output, at ``clk_sw``
+   * - ``scan_en``, ``test_mode``
+     - None, since both are held at 0 in the functional mode
+
+The kit ships no SRAM view at fast_1p32V_m40C, so the fast view times the SRAM pins with the
+kit's fast_1p32V_m55C view, 15 C colder than the cells' corner. Every fast-corner figure that
+reaches an SRAM pin rests on that view, and the view's header says so. ``scripts/check_liberty.tcl``
+reads each view with OpenROAD and checks every port's arcs against the table above, the header,
+the corner's conditions and the supply pins.
+
+3. Pins
+=======
+
+Every signal pin is a shape 0.20 um wide that reaches 1.0 um into the block from its edge. The
+pins lie on the west, east and south edges in the order of ``flow/pin_order.cfg``, as the
+following table gives. A position is the centre of the pin along its edge, from the block's
+south-west corner, and an index i runs over the bus bits in order. The positions are those of
+the LEF of run r07.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 7 10 25 16 18
+
+   * - Pins
+     - Dir
+     - Layer
+     - Position (um)
+     - Clock
+     - Budget outside
+   * - **West**, x = 0
+     -
+     -
+     -
+     -
+     -
+   * - ``sym_data[0]`` to ``sym_data[15]``
+     - in
+     - Metal3
+     - y = 688.38 + 3.36 i
+     - ``clk_core``
+     - 3.3 ns
+   * - ``sym_sob``, ``sym_eob``, ``sym_cfg``, ``sym_valid``
+     - in
+     - Metal3
+     - y = 742.14, 745.50, 748.86, 752.22
+     - ``clk_core``
+     - 3.3 ns
    * - ``clk_core``
-     - 8.62 ns (116 MHz)
-     - 40 ns (25 MHz)
-     - Core and west port
+     - in
+     - Metal3
+     - y = 755.58
+     - clock
+     -
+   * - ``rst_core_n``
+     - in
+     - Metal3
+     - y = 758.94
+     - asynchronous
+     - 2.155 ns
+   * - ``sym_ready``
+     - out
+     - Metal3
+     - y = 762.30
+     - ``clk_core``
+     - 3.3 ns
+   * - ``sym_data[16]`` to ``sym_data[31]``
+     - in
+     - Metal3
+     - y = 765.66 + 3.36 i
+     - ``clk_core``
+     - 3.3 ns
+   * - **East**, x = 2,407.20
+     -
+     -
+     -
+     -
+     -
+   * - ``dec_data[0]`` to ``dec_data[15]``
+     - out
+     - Metal3
+     - y = 690.06 + 3.36 i
+     - ``clk_sw``
+     - 5.0 ns
+   * - ``dec_valid``, ``dec_sob``, ``dec_status``
+     - out
+     - Metal3
+     - y = 743.82, 747.18, 750.54
+     - ``clk_sw``
+     - 5.0 ns
    * - ``clk_sw``
-     - 10.0 ns (100 MHz)
-     - 40 ns (25 MHz)
-     - Asynchronous to ``clk_core``, FIFO read side and east port
+     - in
+     - Metal3
+     - y = 753.90
+     - clock
+     -
+   * - ``rst_sw_n``
+     - in
+     - Metal3
+     - y = 757.26
+     - asynchronous
+     - 2.5 ns
+   * - ``dec_ready``
+     - in
+     - Metal3
+     - y = 760.62
+     - ``clk_sw``
+     - 5.0 ns
+   * - ``dec_data[16]`` to ``dec_data[31]``
+     - out
+     - Metal3
+     - y = 763.98 + 3.36 i
+     - ``clk_sw``
+     - 5.0 ns
+   * - **South**, y = 0
+     -
+     -
+     -
+     -
+     -
+   * - ``scan_in[i]``
+     - in
+     - Metal4
+     - x = 2,253.60 + 7.68 i
+     - chain i's clock
+     - 10 ns in shift
+   * - ``scan_out[i]``
+     - out
+     - Metal4
+     - x = 2,257.44 + 7.68 i
+     - chain i's clock
+     - 10 ns in shift
+   * - ``scan_en``, ``test_mode``
+     - in
+     - Metal4
+     - x = 2,315.04, 2,318.88
+     - static
+     -
 
-``rst_core_n`` and ``rst_sw_n`` are active low and asserted asynchronously. The block releases
-each through its own synchronizer. The chip must keep to the reset rules of the Situla-IDD
-Interface Specification, section 8.1, on the clocks during a reset, the shortest pulse and the
-power-up sequence. Sections 8.2 and 8.3 there give the effect of each reset alone. In shift mode
-both resets are held high.
+The supply pins VDD and VSS are the block's TopMetal1 straps (section 8). No pin lies on the
+north edge, and none on Metal5, TopMetal2 or in the notch.
 
-6. Port Timing
-==============
+4. Clocks
+=========
 
-The budgets outside the block are as the following table gives. They are referenced to the mean
-arrival of the port's clock at the block's registers, and the block keeps the rest of the period
-less the clock uncertainty (Situla-IDD Specification, section 5.3). Inputs and outputs of each
-interface carry the same budget.
+``clk_core`` enters at the west edge and ``clk_sw`` at the east edge, each on its own Metal3
+pin next to its interface's pins. There is no divided or generated clock. ``clk_core`` runs at
+8.62 ns (116 MHz) and ``clk_sw`` at 10.0 ns (100 MHz), asynchronous to each other, and both at
+40 ns in scan shift. The ``clk_core`` tree feeds the SRAM clock pins on an early branch, about
+1.0 ns ahead of the registers at the slow corner, so its clock tree paths span more than the
+registers alone.
+
+The insertion delays and the spread of the port registers at each corner are given in the
+following table. The minimum and maximum are the clock tree paths of the timing views, without
+the 5% derates and without a driver at the clock pin, the smaller of rise and fall for the
+minimum and the larger for the maximum. The mean is the mean arrival at the block's registers
+with the derates and the assumed drivers, to which the port budgets refer, and the spread is the
+distance from that mean of the port register farthest from it. The mean and the spread come from
+``scripts/clock_report.tcl`` on the views' parasitics at the slow and fast corners, and from the
+sign-off's clock check at the typical corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 14 14 16 16 16
+   :widths: 20 20 20 20 20
+
+   * - Corner
+     - ``clk_core`` min / max (ns)
+     - ``clk_core`` mean, spread (ns)
+     - ``clk_sw`` min / max (ns)
+     - ``clk_sw`` mean, spread (ns)
+   * - slow_1p08V_125C
+     - 0.676 / 2.111 (run r07)
+     - 2.048, 0.194 (run r07)
+     - 0.387 / 0.440 (run r07)
+     - 0.477, 0.015 (run r07)
+   * - typ_1p20V_25C
+     - 0.470 / 1.447 (run r07)
+     - (run r07)
+     - 0.251 / 0.295 (run r07)
+     - (run r07)
+   * - fast_1p32V_m40C
+     - 0.345 / 1.049 (run r07)
+     - 0.935, 0.082 (run r07)
+     - 0.176 / 0.213 (run r07)
+     - 0.212, 0.011 (run r07)
+
+The registers on ``clk_core`` arrive 1.847 to 2.267 ns after the clock pin at the slow corner and
+the SRAM clock pins 0.859 to 1.186 ns ahead of the register mean (run r07). The timing views
+refer every arc to the block's clock pin, while the budgets of section 5 refer to the register
+mean, so the two differ by the insertion delay.
+
+5. Port Budgets
+===============
+
+The chip must meet the budgets of the following table at the block's pins. Each budget is
+referenced to the mean arrival of the port's clock at the block's registers (section 4), and the
+block keeps the rest of the period less the clock uncertainty. An input must be valid at the pin
+no later than its budget after the clock edge and must hold until the edge itself (a minimum
+input delay of 0). An output leaves the chip its budget for the path from the pin to its
+receiver, and asks no hold beyond 0. Inputs and outputs of each interface carry the same budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 12 14 18 16
 
    * - Ports
      - Clock
      - Outside
      - Inside
-     - Driver
-     - Load
+     - Driver assumed
+     - Load assumed
    * - ``sym_*``, west
      - ``clk_core``
      - 3.3 ns
@@ -147,9 +352,15 @@ interface carry the same budget.
      - ``sg13g2_buf_4``
      - 30 fF
    * - ``scan_*``, shift
-     - Both
+     - both
      - 10 ns
      - 29.70 ns or more
+     - ``sg13g2_buf_4``
+     - 10 fF
+   * - ``rst_core_n``, ``rst_sw_n``
+     - own clock, asynchronous
+     - 2.155 ns, 2.5 ns
+     - 8.62 ns to the synchronizer
      - ``sg13g2_buf_4``
      - 10 fF
    * - ``clk_core``, ``clk_sw``
@@ -160,25 +371,155 @@ interface carry the same budget.
      - 10 fF
 
 The west budget is short because the demodulator abuts the block, and the east budget is long
-because the switch is across the die. ``scan_en`` and ``test_mode`` are static in functional
-mode, and the resets are asynchronous.
+because the switch is across the die. A reset port carries a quarter of its clock's period
+outside, and its release must reach the synchronizer within one core period, with clock latency
+ignored. The drivers and loads are those that the block was closed with. The timing views leave
+the drivers out, so the chip's timing adds its own drivers to the views' arcs. ``scan_en`` and
+``test_mode`` are static in the functional mode.
 
-7. Test
+6. Resets
+=========
+
+``rst_core_n`` and ``rst_sw_n`` are active low and asserted asynchronously, and the block
+releases each through a two-flop synchronizer on its own clock. The chip must keep to the
+following sequence.
+
+1. Both clocks run during every reset.
+2. At power-up both resets are asserted together for at least 80 ns, 8 cycles of the slower
+   clock, because the output FIFO's pointers are cleared only while both sides are in reset.
+3. Every later pulse, of either reset, also lasts at least 80 ns, so that the FIFO's flush
+   completes.
+4. After power-up either reset may be asserted alone, with no order between the two.
+
+The release of a reset port is timed against its own clock with the budget of section 5, and its
+assertion has no timing relation to either clock. The timing views give the release as a setup
+arc against the port's own clock and no hold arc. With ``test_mode`` = 1 the ports bypass the
+synchronizers and reach the registers directly.
+
+A core reset alone resets the core logic. Both contexts drop their bursts and ``sym_ready`` is 0
+from the assertion until up to three ``clk_core`` cycles after the release. Every word in the
+output FIFO is dropped. A burst whose delivery on the east port has begun is closed by an abort
+status word, and the east port resumes with ``dec_sob`` = 1 on the next burst.
+
+A switch reset alone resets the east port, so ``dec_valid`` is 0 during the reset and
+``dec_ready`` is ignored. Every word in the output FIFO is dropped, and the burst being read out
+is discarded. The core side and the west port run on, and bursts whose readout has not started
+are delivered after the release. The Situla-IDD Interface Specification, section 8, gives both
+cases in full.
+
+7. Scan
 =======
 
-The test pins sit at the east end of the south edge on Metal4. The block has full scan with
-eight chains, ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 6 on ``clk_core`` and chain 7 on
-``clk_sw``. ``scan_en`` and ``test_mode`` are 0 in functional mode. In shift mode both are 1, both
-clocks run at 25 MHz and both resets are held high. ``test_mode`` = 1 lets the reset ports
-bypass the block's reset synchronizers, so the tester controls every reset directly.
-``scan_en`` = 1 also enables both engines' clock gates. Chain lengths and order come with the
-routed netlist.
+The block has full scan with the eight chains of the following table, stitched by placement.
+Chains 0 to 6 hold ``clk_core`` registers and chain 7 holds ``clk_sw`` registers, so no chain
+crosses a clock domain. The flow writes each chain's registers in shift order to
+``build/flow/scan_chains.txt``.
 
-8. IR Drop
-==========
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 20 44
 
-The static IR drop limit is shared between the levels, since their drops add. The block's share
-is 3% per rail, 36 mV at 1.20 V, measured from the TopVia2 landings of the chip's TopMetal2 straps
-to the cells at the typical corner. The chip's own drop down to those landings comes on top and
-belongs to the chip's budget. The grid's estimate on the first floorplan, with the chip straps
-200 um apart, is 0.85 mV on VDD and 1.16 mV on VSS (Situla-IDD Power Grid, section 5).
+   * - Chain
+     - Pins
+     - Clock
+     - Length
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``clk_core``
+     - 737 (runs r06 and r07)
+   * - 1 to 6
+     - ``scan_in[i]``, ``scan_out[i]``
+     - ``clk_core``
+     - 738 each (runs r06 and r07)
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``clk_sw``
+     - 66 (runs r06 and r07)
+
+A shift holds ``scan_en`` and ``test_mode`` at 1 and both resets inactive at 1, and runs both
+clocks at 40 ns (25 MHz) on their own ports, ``clk_sw`` shifting chain 7 and ``clk_core`` the
+other seven. ``scan_en`` = 1 also opens both engines' clock gates. Every ``scan_in`` and
+``scan_out`` carries 10 ns outside the block in shift, referenced to its chain's clock as in
+section 5. For capture, ``scan_en`` returns to 0 with ``test_mode`` still 1, so the tester
+drives every reset directly. ``scan_en`` and ``test_mode`` are 0 in the functional mode. The
+timing views cover the functional mode only, so the chip times its scan shift with the block's
+shift constraints and netlist.
+
+8. Power
+========
+
+The block has two supply nets, VDD and VSS, and the SRAMs' VDD!, VDDARRAY! and VSS! pins are
+joined to them inside the block. The supply pins are the block's vertical TopMetal1 straps, 8.0
+um wide, as the following table gives (LEF of run r07). Each strap runs from the core's south
+edge (y = 7.34 or 7.56 um) to y = 1,497.10 um, or to y = 1,200.40 um where the notch lies above
+it. No ring is drawn and TopMetal2 holds nothing of the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 16 58
+
+   * - Net
+     - Straps
+     - Pitch
+     - Centres
+   * - VDD
+     - 49
+     - 50 um
+     - x = 19.22 + 50 n um (n = 0 to 47), and one strap at x = 934.58 um over a row segment
+       that the pitch misses
+   * - VSS
+     - 48
+     - 50 um
+     - x = 44.22 + 50 n um (n = 0 to 47)
+
+The chip connects each net with horizontal TopMetal2 straps at most 200 um apart, and a TopVia2
+array wherever one of them crosses a block strap of the same net. An 8.0 um strap takes four
+TopVia2 cuts across its width. The sign-off's IR figure assumes chip straps of each net every
+200 um, VDD from y = 107.56 um and VSS from y = 207.56 um, and feeds the block at every crossing
+with a same-net TopMetal1 strap as an ideal source, 334 points on VDD and 316 on VSS. The drop of
+the TopVia2 arrays and of the chip's grid is left out of that figure and belongs to the chip's
+budget.
+
+The block drew 87.8 mW on the testbench's workload at 116 MHz at the typical corner (run r06).
+With that power the static drop within the block was 3.7 mV (0.31%) on VDD and 4.3 mV (0.36%) on
+VSS (run r06), against the block's share of 3% (36 mV) per rail. The chip's drop down to the
+TopVia2 landings comes on top.
+
+9. Reserved Tracks, Notch and TopMetal2
+=======================================
+
+Every fourth Metal5 track, counted from the core origin, is reserved for the chip's telemetry
+and reset routing. The centres lie at y = 0.84 + 1.68 k um from the block's south edge, for
+k = 0 to 895, and every reserved track runs open over the full width of the block, from x = 0
+to x = 2,407.20 um. A chip wire on a reserved track must be 0.20 um wide, the Metal5 minimum,
+and centred on the track. The block's Metal5 shapes keep at least 0.22 um from such a wire
+(runs r06 and r07), and its 1.0 um Metal5 straps exactly the 0.24 um of the wide-metal rule, so
+a wider chip wire breaks Metal5 spacing beside them.
+
+The notch spans x = 1,925.76 to 2,407.20 um and y = 1,202.04 to 1,504.44 um, 481.44 x 302.40
+um, one fifth of the block's width by one fifth of its height. It holds no cell, wire, via or
+grid shape of the block on any layer, and the LEF's footprint leaves it out.
+
+TopMetal2 belongs to the chip. The block draws nothing on it and the LEF has no TopMetal2
+obstruction.
+
+10. Fill
+========
+
+The block's rows hold filler cells, but the block carries no metal or active fill. Density fill
+is left to the chip, which draws it over the whole die with the block's layout in place and
+keeps it off the reserved tracks that carry chip wires.
+
+11. Not Checked at Block Level
+==============================
+
+The following were not checked on the block, and the chip's checks must cover them.
+
+- The DRC deck's density rules. The sign-off's DRC left them out.
+- The insides of the kit's SRAM macros, which DRC and LVS take as black boxes.
+- Antennas on the SRAM pins beyond what the kit's SRAM LEFs state.
+- Fast-corner figures on SRAM paths, which rest on the kit's fast_1p32V_m55C SRAM view, 15 C
+  colder than the cells' corner.
+- Antennas of nets that cross the block's edge. The LEF gives no antenna figures for the pins,
+  so the chip's antenna check does not see the block's gates and wire behind them.
+- Chip-level timing of the scan shift, which no timing view covers (section 7).

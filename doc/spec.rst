@@ -660,7 +660,10 @@ The ``clk_core`` tree starts at a root buffer at the centre of the band between 
 Its SRAM branch is about 1.0 ns earlier than the register sinks at the slow corner (section 4.4).
 Each engine has one clock gate, ``sg13g2_slgcp_1`` behind ``clock_gate``, enabled by the
 engine's start or busy flag and forced on by ``scan_en``. Non-leaf clock wire, above the last
-buffer before the flops, is routed on Metal4 and Metal5 only.
+buffer before the flops, is routed on Metal4 and Metal5 only. The via stack down to each pin is
+allowed, and so is a piece of Metal2 or Metal3 of at most 2 um that lies within 1 um of the pin,
+because the clock buffers' pins are on Metal1 and the router may need a short landing beside
+the pin to place the stack.
 
 5.2 Modes and Corners
 ---------------------

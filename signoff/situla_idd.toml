@@ -99,3 +99,25 @@ reason = "switch reset state, switch hold and Gray read pointer, each through bi
 scheme = "qualified"
 from   = ["u_out_path.u_fifo.entry*"]
 reason = "entries are written before the write pointer moves and read only below the synchronized pointer"
+
+# --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+
+# The committed views in views/ against those that make views writes into
+# the build folder (scripts/copy_views.tcl copies them across)
+[[rebuilt]]
+committed = "views/situla_idd.lef"
+built     = "$build/views/situla_idd.lef"
+
+[[rebuilt]]
+committed = "views/situla_idd_slow_1p08V_125C.lib"
+built     = "$build/views/situla_idd_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/situla_idd_typ_1p20V_25C.lib"
+built     = "$build/views/situla_idd_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "views/situla_idd_fast_1p32V_m40C.lib"
+built     = "$build/views/situla_idd_fast_1p32V_m40C.lib"

@@ -1,0 +1,315 @@
+# ==========================================================================
+# eco_size.tcl
+# Routed repair by cell sizing on the extracted timing
+# ==========================================================================
+
+source flow/setup.tcl
+
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "9_eco2"}]
+set eco_to   [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "9_eco3"}]
+load_stage $eco_from
+
+set ::clock_tree_built 1
+read_constraints constraints/situla_idd_func.sdc
+
+set block [ord::get_db_block]
+apply_padding
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+
+# The resizer times its own moves on estimates and not on the SPEF, so the
+# last few misses of the extracted timing (run r07: three endpoints, worst
+# -0.018 ns, and one net 0.05 ns over its slew limit) stay hidden from it.
+# Here each move is a plain cell swap, judged by the timer on the extracted
+# parasitics of the stage, which a swap leaves in place.
+read_corner_spefs $eco_from
+
+proc worst_slack {delay scene} {
+    set ends [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack]
+    if {[llength $ends] == 0} {
+        return "none"
+    }
+    return [format %.3f [sta::time_sta_ui [[lindex $ends 0] slack]]]
+}
+
+proc slack_line {} {
+    set fields {}
+    foreach corner [dict keys $::corners] {
+        lappend fields "$corner setup [worst_slack max $corner] hold [worst_slack min $corner]"
+    }
+    return [join $fields ", "]
+}
+
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set terms {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend terms "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]/[[$inst getMaster] getName]"
+        }
+        dict set pins [$net getName] [lsort $terms]
+    }
+    return $pins
+}
+
+set before [slack_line]
+puts "extracted before sizing: $before"
+
+# ==========================================================================
+# Sizing
+# ==========================================================================
+
+# Next stronger cell of the same function: the kit names drive strength by
+# the last number (sg13g2_nand2_1, sg13g2_nand2_2).
+proc stronger_master {master_name} {
+    if {![regexp {^(sg13g2_[a-z0-9]+)_(\d+)$} $master_name -> base drive]} {
+        return ""
+    }
+    set best ""
+    set best_drive 0
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {![regexp "^${base}_(\\d+)\$" [$master getName] -> other]} continue
+            if {$other <= $drive || [$master getName] in $::dont_use_cells} continue
+            if {$best eq "" || $other < $best_drive} {
+                set best [$master getName]
+                set best_drive $other
+            }
+        }
+    }
+    return $best
+}
+
+# Stages of one path, from the text report: instance, output pin, master
+# and stage delay
+proc path_stages {endpoint} {
+    sta::redirect_string_begin
+    report_checks -path_delay max -scenes $::setup_corner -to $endpoint \
+        -fields {capacitance slew fanout} -digits 4
+    set text [sta::redirect_string_end]
+    set stages {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s+\d+\s+[\d.]+\s+[\d.]+\s+([\d.]+)\s+[\d.]+ [v^] (\S+)/(\S+) \((\S+)\)$} $line -> delay inst pin master]} {
+            lappend stages [list $delay $inst $pin $master]
+        }
+    }
+    if {[llength $stages] == 0} {
+        error "eco_size: no stages read from the path to [get_full_name $endpoint]"
+    }
+    return $stages
+}
+
+proc endpoint_slack {endpoint} {
+    set ends [find_timing_paths -path_delay max -scenes $::setup_corner -to $endpoint -group_path_count 1]
+    return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+proc hold_floor {} {
+    set least ""
+    foreach corner $::hold_corners {
+        set ends [find_timing_paths -path_delay min -scenes $corner -group_path_count 1 -sort_by_slack]
+        set slack [sta::time_sta_ui [[lindex $ends 0] slack]]
+        if {$least eq "" || $slack < $least} {
+            set least $slack
+        }
+    }
+    return $least
+}
+
+# A swap is kept when it raises the endpoint's slack and leaves the worst
+# hold slack at or above its margin.
+proc cell_named {name} {
+    return [get_cells [string map {[ \\[ ] \\]} $name]]
+}
+
+proc try_swap {inst_name master_name endpoint slack hold_margin} {
+    set inst [cell_named $inst_name]
+    set old [get_property $inst ref_name]
+    replace_cell $inst $master_name
+    set new_slack [endpoint_slack $endpoint]
+    if {$new_slack > $slack + 0.001 && [hold_floor] >= $hold_margin} {
+        puts [format "sized %s %s -> %s, %s %.3f -> %.3f ns" $inst_name $old $master_name [get_full_name $endpoint] $slack $new_slack]
+        return $new_slack
+    }
+    replace_cell $inst $old
+    return ""
+}
+
+set setup_margin 0.03
+set hold_margin  0.04
+set pins_before [net_pins]
+set swaps 0
+
+# Setup: on each failing endpoint, the slowest stage that has a stronger
+# twin is swapped until the endpoint meets the margin
+for {set pass 1} {$pass <= 20} {incr pass} {
+    set ends [find_timing_paths -path_delay max -scenes $setup_corner -group_path_count 50 \
+        -endpoint_path_count 1 -sort_by_slack -slack_max $setup_margin]
+    if {[llength $ends] == 0} break
+
+    # Path ends do not outlive a change to the netlist, so their endpoints
+    # are taken first
+    set endpoints [lmap path_end $ends {get_property $path_end endpoint}]
+    set progress 0
+    foreach endpoint $endpoints {
+        set slack [endpoint_slack $endpoint]
+        if {$slack >= $setup_margin} continue
+        foreach stage [lrange [lsort -real -decreasing -index 0 [path_stages $endpoint]] 0 11] {
+            lassign $stage delay inst pin master
+            set twin [stronger_master $master]
+            if {$twin eq ""} continue
+            set result [try_swap $inst $twin $endpoint $slack $hold_margin]
+            if {$result ne ""} {
+                incr swaps
+                set progress 1
+                break
+            }
+        }
+    }
+    if {!$progress} break
+}
+puts "setup sizing: $swaps swaps"
+
+# Buffer at the driver
+# A weak gate without a stronger twin on a long wire (run r07: an
+# sg13g2_o21ai_1 at 0.78 ns into 0.061 pF) gets an sg13g2_buf_4 beside it,
+# which takes the wire. Its new net has no extracted parasitics yet, so the
+# move is not judged here but by the extraction after routing, and is made
+# only on a failing path's stage of 0.4 ns or more.
+set dbu [$block getDbUnitsPerMicron]
+set buffered {}
+proc buffer_at_driver {driver_pin label} {
+    set net [get_nets -of_objects $driver_pin]
+    set net_name [get_full_name $net]
+    set driver_name [get_full_name $driver_pin]
+    if {$driver_name in $::buffered} {
+        return 0
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver_pin]]
+    lassign [$inst getLocation] x y
+    lappend ::buffered $driver_name
+    set index [llength $::buffered]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+        -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+        -buffer_name ${label}_${::eco_to}_$index -net_name ${label}_${::eco_to}_$index
+    puts "buffered $net_name at its driver [get_full_name $driver_pin]"
+    return 1
+}
+
+set ends [find_timing_paths -path_delay max -scenes $setup_corner -group_path_count 50 \
+    -endpoint_path_count 1 -sort_by_slack -slack_max 0.0]
+set endpoints [lmap path_end $ends {get_property $path_end endpoint}]
+foreach endpoint $endpoints {
+    foreach stage [path_stages $endpoint] {
+        lassign $stage delay inst pin master
+        if {$delay < 0.4 || [stronger_master $master] ne ""} continue
+        if {![string match sg13g2_* $master] || [regexp {^sg13g2_(s?df|dl)} $master]} continue
+        set driver [get_pins [string map {[ \\[ ] \\]} $inst/$pin]]
+        buffer_at_driver $driver setup
+    }
+}
+puts "setup buffers: [llength $buffered]"
+
+# Slew: the driver of each net over its limit is swapped for its stronger
+# twin, once or twice
+set slew_swaps 0
+for {set pass 1} {$pass <= 2} {incr pass} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 3
+    set report [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+        if {$pin eq ""} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set inst_name [get_full_name [get_cells -of_objects $driver]]
+            if {$inst_name ni $drivers} {
+                lappend drivers $inst_name
+            }
+        }
+    }
+    if {[llength $drivers] == 0} break
+    foreach inst_name $drivers {
+        set inst [cell_named $inst_name]
+        set twin [stronger_master [get_property $inst ref_name]]
+        if {$twin eq ""} {
+            if {$pass == 1 && ![[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
+                foreach driver [get_pins -of_objects $inst -filter "direction == output"] {
+                    incr slew_swaps [buffer_at_driver $driver slew]
+                }
+            }
+            continue
+        }
+        set old [get_property $inst ref_name]
+        replace_cell $inst $twin
+        puts "slew: $inst_name $old -> $twin"
+        incr slew_swaps
+    }
+}
+puts "slew sizing: $slew_swaps swaps"
+puts "extracted timing after sizing, before routing: [slack_line]"
+
+# ==========================================================================
+# Routing of the changed nets
+# ==========================================================================
+
+set touched 0
+if {$swaps + $slew_swaps > 0} {
+    global_route -start_incremental
+    remove_fillers
+    detailed_placement
+    check_placement
+
+    set pins_after [net_pins]
+    dict for {name terms} $pins_after {
+        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} continue
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr touched
+    }
+    puts "sizing touched $touched nets"
+
+    global_route -end_incremental -resistance_aware
+    set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
+    set route_options [list -output_drc $report_dir/${eco_to}_drc.rpt -droute_end_iter 64 -verbose 1]
+    detailed_route {*}$route_options
+    for {set round 1} {$round <= 3} {incr round} {
+        if {[check_antennas] == 0} break
+        repair_antennas -iterations 1
+        detailed_placement
+        check_placement
+        detailed_route {*}$route_options
+    }
+    check_antennas -report_file $report_dir/${eco_to}_antennas.rpt
+}
+connect_supplies
+save_stage $eco_to
+extract_corners $build_dir/$eco_to.odb $eco_to
+read_corner_spefs $eco_to
+set after [slack_line]
+puts "extracted after sizing: $after"
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 \
+    > $report_dir/${eco_to}_electrical.rpt
+report_checks -path_delay max -scenes $setup_corner -group_path_count 50 \
+    -format end -digits 3 > $report_dir/${eco_to}_setup_ends.rpt
+
+proc marker_count {path} {
+    if {![file exists $path]} {
+        return 0
+    }
+    set channel [open $path]
+    set count [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+set violations [marker_count $report_dir/${eco_to}_drc.rpt]
+set antennas [check_antennas]
+puts "summary: [expr {$swaps + $slew_swaps}] cells sized, $touched nets rerouted, $violations router violations, $antennas antenna violations, extracted $after"
+if {![design_is_routed] || $violations > 0 || $antennas > 0} {
+    error "eco_size: routed [design_is_routed], $violations router violations, $antennas antenna violations"
+}
