@@ -284,12 +284,16 @@ the kit's cell and SRAM layouts in place of the abstracts. Pin shapes of the top
 copied to the drawing datatype of their layer, which the kit's Pin rules require under every
 pin.
 
-``flow/views.tcl`` writes the hand-off views into ``views/``: the netlist without fill, the
-SDC as read with the tree built, and the LEF abstract. The reserved Metal5 tracks and the
-notch are taken out of the abstract's obstructions, so every reserved track is open to the
-chip for 0.34 um on each side of its centre (a 0.20 um wire and 0.24 um of spacing), and the
-notch is open on every layer. Liberty and SPEF are written for each corner in a session that
-loads that corner's libraries alone.
+``flow/views.tcl`` writes the hand-off views into the build folder's ``views/``: the netlist
+without fill, the SDC as read with the tree built, an SDC for the timing views without driving
+cells, one SPEF per corner at the sign-off's RC, the LEF abstract and one Liberty view per
+corner, each corner in a session that loads that corner's libraries alone. The abstract's
+outline is the die less the notch (an OVERLAP obstruction), the notch and TopMetal2 are free,
+and each reserved Metal5 track is open for 0.32 um on each side of its centre, with a design
+rule width of 0.20 um on the Metal5 obstruction. ``scripts/check_lef.tcl`` and
+``scripts/check_liberty.tcl`` read the views back against the routed database, and
+``scripts/copy_views.tcl`` copies the LEF and Liberty files into the committed ``views/``
+folder, which the sign-off compares with the run's own.
 
 5. Routed Checks
 ================

@@ -305,9 +305,9 @@ sign-off's clock check at the typical corner.
      - 0.477, 0.015 (run r07)
    * - typ_1p20V_25C
      - 0.470 / 1.447 (run r07)
-     - (run r07)
+     - 1.340, 0.127 (run r07)
      - 0.251 / 0.295 (run r07)
-     - (run r07)
+     - 0.307, 0.013 (run r07)
    * - fast_1p32V_m40C
      - 0.345 / 1.049 (run r07)
      - 0.935, 0.082 (run r07)
@@ -480,9 +480,9 @@ with a same-net TopMetal1 strap as an ideal source, 334 points on VDD and 316 on
 the TopVia2 arrays and of the chip's grid is left out of that figure and belongs to the chip's
 budget.
 
-The block drew 87.8 mW on the testbench's workload at 116 MHz at the typical corner (run r06).
-With that power the static drop within the block was 3.7 mV (0.31%) on VDD and 4.3 mV (0.36%) on
-VSS (run r06), against the block's share of 3% (36 mV) per rail. The chip's drop down to the
+The block drew 89.8 mW on the testbench's workload at 116 MHz at the typical corner (run r07).
+With that power the static drop within the block was 3.6 mV (0.30%) on VDD and 4.27 mV (0.36%)
+on VSS (run r07), against the block's share of 3% (36 mV) per rail. The chip's drop down to the
 TopVia2 landings comes on top.
 
 9. Reserved Tracks, Notch and TopMetal2

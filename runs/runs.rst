@@ -85,8 +85,18 @@ sign-off's own. Area is the standard-cell area after the stage.
      - 0
      - 0
      - 788,373
+   * - r07
+     - b5ae10e (RTL), b3db759 and 7140457 (scripts)
+     - full sign-off, SIGNOFF PASS
+     - +0.295
+     - 0.000
+     - +0.071
+     - 0
+     - 0
+     - 810,440
 
 The records are "Run Record: r01 to r03, Placement", "Run Record: r04, Clock Trees and Global
 Route", "Run Record: r04, Routed Repair and Full Sign-Off", "Run Record: r05, Global-Route
-Repair Crash", "Run Record: r06, Full Run at RTL Freeze" and "Run Record: PHASE_STATES Trial",
+Repair Crash", "Run Record: r06, Full Run at RTL Freeze", "Run Record: r07, Full Run at the Sign-Off's RC"
+and "Run Record: PHASE_STATES Trial",
 all in this folder.

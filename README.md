@@ -8,33 +8,37 @@ flight. Decoded bits leave through an asynchronous FIFO on the packet switch's c
 block is one flat level, `situla_idd`, on IHP SG13G2 at 116 MHz, with ten kit SRAM macros,
 built by the project's own Yosys and OpenROAD Tcl flow driven by make.
 
-![Routed layout](runs/r06_final.png)
+![Routed layout](runs/r07_layout.png)
 
-The picture shows the routed block of run r06: the metric stores along the north edge, the
-context 0 banks below them, the context 1 banks along the south edge, the standard cells in
-the band between, and the keep-out notch at the north-east corner.
+The picture shows the routed block of run r07, drawn from its final database by
+`scripts/layout_picture.tcl`: the ten SRAM macros by instance, the standard cells coloured by
+the unit that they belong to, the routing faint, and the keep-out notch at the north-east
+corner.
 
 ## Status
 
-The block is **not signed off**. Run r06, the full `make signoff` on the frozen RTL with the scripts
-of commit 455f99f, ended with `SIGNOFF FAIL situla_idd (not signed off): 28 passed; failed:
-electrical`. The slew misses and the clock-layer rule of the payload now stand in
-`signoff/pending` with their figures. That file was written after the run had started, so
-the run's verdict reads FAIL and not OPEN. `signoff run --only electrical` on the same
-database with the file in place reads OPEN.
+Run r07 ended with **SIGNOFF PASS** from the machine's sign-off: `SIGNOFF PASS situla_idd: 30
+passed; not applicable: frozen, levels, faults, record`. It is not yet the hand-off run, for
+two reasons. The payload's own rule that non-leaf clock wire runs on Metal4 and Metal5 only is
+not met (`scripts/check_routed.tcl` fails on it, and it stands in `signoff/pending`), and the
+run was not a clean one: its third routed repair round was written and started three times
+while the run stood after the second round ("Run Record: r07, Full Run at the Sign-Off's RC").
+The figures below come from run r07 (RTL of commit b5ae10e, scripts of commits b3db759 and
+7140457), and the committed views in `views/` were built by that run.
 
 RTL freeze: the RTL is frozen at commit `b5ae10e`. Later RTL changes need a reason from a
 report, a review or a failing test. The outline that 52% utilization gives from the frozen
 netlist, 2,407.20 x 1,504.44 um with a notch of 481.44 x 302.40 um, is derived in
-`doc/spec.rst` (section 8.1) and fixed in `flow/config.mk`.
+`doc/spec.rst` (section 8.1), fixed in `flow/config.mk`, and held by the specification's limit
+on the die area.
 
 The block is one flat level, so the sign-off's own timing is its flat timing, and no separate
 flat-timing script is needed.
 
 ## Targets and results
 
-The table gives each target against the measured result. All figures come from run r06
-(RTL of commit b5ae10e, scripts of commit 455f99f) unless the row says otherwise.
+The table gives each target against the measured result, from run r07 unless the row says
+otherwise.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
@@ -42,53 +46,52 @@ The table gives each target against the measured result. All figures come from r
 | Latency, last symbol in to last bit out | 25,600 at most | 23,929 | bench `test=latency`, sign-off goals |
 | Standard cells after synthesis | about 31,000 (ceiling 62,000) | 42,149 | `1_synth` |
 | Utilization at placement start, padding not counted | 52% | 52.03% | `5_gpl`, `scripts/check_routed.tcl` |
-| Outline | 1.6:1, notch of one fifth by one fifth | 2,407.20 x 1,504.44 um (1.6001), notch 481.44 x 302.40 um | `2_floorplan` |
-| Setup WNS at slow, func, 5% OCV, extracted | 0 or better | +0.060 ns (`u_decoder.u_app.best[3]`) | sign-off slack |
-| Hold WNS at slow / fast, func | 0 or better | +0.255 / +0.077 ns | sign-off slack |
-| Shift mode setup / hold, worst corner | 0 or better | +6.261 ns / +0.077 ns | sign-off slack |
-| Port registers from their clock's mean arrival | 0.5 ns at most | 0.166 ns on clk_core, 0.011 ns on clk_sw (slow corner) | sign-off clocks |
-| SRAM clock pins ahead of the register mean, slow corner | about 1.0 ns | 0.888 to 1.147 ns (mean 1.029) | `scripts/clock_report.tcl` |
-| Static IR drop per rail, chip feeds 200 um apart | 3% | 0.31% on VDD (3.7 mV), 0.36% on VSS (4.3 mV) | sign-off ir |
-| Power on the workload at 116 MHz, typical corner | none given | 87.8 mW | sign-off power |
+| Outline | 1.6:1, notch of one fifth by one fifth | 2,407.20 x 1,504.44 um (3,621,500 um2), notch 481.44 x 302.40 um | `2_floorplan`, sign-off goals |
+| Setup WNS at slow, func, 5% OCV, extracted | 0 or better | +0.295 ns (`u_detector.metric[16]`) | sign-off slack |
+| Hold WNS at slow / fast, func | 0 or better | +0.223 / +0.071 ns | sign-off slack |
+| Shift mode setup / hold, worst corner | 0 or better | +6.315 ns / +0.072 ns | sign-off slack |
+| Slew, capacitance and fanout, every corner, both modes | no pin over | none over (worst slew 0.506 ns against 0.595 ns at slow) | sign-off electrical |
+| Port registers from their clock's mean arrival | 0.5 ns at most | 0.194 ns on clk_core, 0.015 ns on clk_sw (slow corner) | sign-off clocks |
+| SRAM clock pins ahead of the register mean, slow corner | about 1.0 ns | 0.859 to 1.186 ns (mean 1.032) | `scripts/clock_report.tcl` |
+| Static IR drop per rail, chip feeds 200 um apart | 3% | 0.30% on VDD (3.6 mV), 0.36% on VSS (4.27 mV) | sign-off ir |
+| Power on the workload at 116 MHz, typical corner | none given | 89.8 mW | sign-off power |
 | Global route overflow | 0 | 0 gcells | `8_grt` |
-| Router violations, antenna violations | 0 | 0, 0 | `9_eco2`, sign-off routing and antenna |
+| Router violations, antenna violations | 0 | 0, 0 | `9_eco3`, sign-off routing and antenna |
 | DRC (kit deck) and LVS | clean | 0 DRC markers from 862 rules, LVS clean (SRAM insides and density rules not checked) | sign-off drc, lvs |
-| Non-leaf clock wire on Metal4 and Metal5 only | every net | 269 pieces of Metal2 or Metal3 (1,386.5 um) on 142 of 244 nets | `scripts/check_routed.tcl` (fails) |
+| Non-leaf clock wire on Metal4 and Metal5 only | every net | 291 pieces of Metal2 or Metal3 (1,674.1 um) on 152 of 273 nets | `scripts/check_routed.tcl` (fails) |
 | No block wire on a reserved Metal5 track | none | none, least clearance 0.22 um | `scripts/check_routed.tcl` |
 | Padding intact in the final placement | every padded cell | 6,335 cells, none without a free site | `scripts/check_routed.tcl` |
 | Notch free of cells and wires | empty | empty | `scripts/check_routed.tcl` |
 | Every rail of both nets reaching TopMetal1 | every rail | 381 VDD and 380 VSS rail segments | `scripts/check_routed.tcl` |
-| Mutants caught, all modules / control logic | 85% / 70% | 90% / 85% (27 of 30, 17 of 20) | sign-off mutants |
+| Mutants caught, all modules / control logic | 85% / 70% | 90% / 85% (27 of 30, 17 of 20; the six survivors are equivalent, `doc/spec.rst` 11.2) | sign-off mutants |
 | Coverage, lines / branches | 90% / 90% | 99.4% / 97.3% | sign-off coverage |
 | Scan chains | 8, 0 to 6 on clk_core, 7 on clk_sw | 7 chains of 737 to 738 and one of 66, shift test of the final netlist passes | `scripts/scan_shift.py` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed, electrical failed (13 slew pins over at slow) | `make signoff` |
+| Hand-off views | LEF and Liberty per corner, read back | LEF and three Liberty files committed, equal to the run's, read-back checks pass | sign-off rebuilt, `make check_views` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | `make signoff` |
 
 ## Open items
 
-- The sign-off misses listed in `signoff/pending`: slew at the slow corner on 13 pins (the worst an SRAM address pin of `u_fmc` at 0.882 ns against 0.595 ns), and the clock-layer rule below.
-- The payload rule that non-leaf clock wire runs on Metal4 and Metal5 only is not met. The
-  detailed router leaves 269 pieces of Metal2 or Metal3 on 142 of the 244 non-leaf clock nets,
-  most of them within a few um of a clock buffer's pin, where it reaches the pin through the
-  pin's global-route cell, and some farther away, outside the nets' Metal4 and Metal5 guides.
-  The flow has no setting that confines the router there. A reroute of only those nets with the
-  router limited to Metal4 and Metal5 did not converge (134 violations after three
-  passes, run r04). `scripts/check_routed.tcl` fails on it, and the row `check_routed.clock_layers` stands
-  in `signoff/pending`.
-- The four slew buffers of the second routed repair round were renamed on the database after
-  run r06 (their first names began with a digit), so a fresh `make signoff` gives them the new
-  names directly. The first round's database was not built again after the second round was
-  added, because the first round runs unchanged without `ECO_ESTIMATE`.
+- The payload rule that non-leaf clock wire runs on Metal4 and Metal5 only is not met in the
+  flow's routing. Routed with the signals, a clock buffer's Metal1 pin reaches Metal4 through
+  a Metal3 jog wherever signal wires have taken the Metal4 tracks over the pin. A scripted
+  stage that routes the non-leaf clock nets first and alone on Metal4 and Metal5, on the
+  global route of run r07, left 7 pieces on 3 nets with 0 router violations; it is not yet in
+  the flow. The row `check_routed.clock_layers` stands in `signoff/pending`.
+- Run r07 is not a clean run (see Status). A clean `make signoff` from the landed commit is
+  still to be made, and the release with it.
 - PHASE_STATES = 8 departs from the rule of the nearest cell count. Four states come nearer
   31,000 cells (32,025 against 41,984 at synthesis) but do not decode this channel (bit error
   rate 2.4e-2 after 6 iterations at 9 dB), see "Run Record: PHASE_STATES Trial" in `runs/`.
 - The cell count is about a third over the 31,000 estimate, within the 62,000 ceiling.
 - The schedule needs a rule that the plan does not state: a first detector pass waits until an
   older burst has completed three passes (doc/spec.rst).
+- Mutant 91 (a padding case of the detector's backward cursor) is equivalent by the reasoning
+  in `doc/spec.rst` 11.2, but no present case reaches its path.
 - Not checked: the DRC deck's density rules (the sign-off notes that it left them out), the
   insides of the kit's SRAM macros (black boxes to DRC and LVS), and antennas on the SRAM pins
   beyond what the SRAM LEFs state. Fast-corner figures on SRAM paths rest on the kit's
-  fast_1p32V_m55C view, 15 C colder than the cells' corner. The Liberty and SPEF views come
-  from the platform's single nominal RC rule file, and are estimates to that extent.
+  fast_1p32V_m55C view, 15 C colder than the cells' corner. The flow's extraction uses the
+  platform's nominal rule file scaled per corner as the sign-off scales it.
 
 ## Use
 
@@ -108,7 +111,10 @@ the scan shift simulation and the early sign-off of the placed database.
 runs the full sign-off and the project's own checks on the result: the routed payload rules
 (`make check_routed`), the planted faults that each of those rules must catch
 (`make check_routed_faults`), the clock report on the extracted tree (`make clock_report`), the
-scan shift simulation of the final netlist and the four-state reset check. It takes about
+read-back checks of the hand-off views and their planted faults (`make check_views`,
+`make check_views_faults`), the scan shift simulation of the final netlist and the four-state
+reset check. `make views_copy` copies the built LEF and Liberty into `views/`, and
+`make layout_picture` draws the picture above. It takes about
 four hours with 8 threads, and `SIGNOFF_RECORD=1` also writes `runs/signoff.csv`.
 
 Other targets: `make place`, `make cts`, `make route_global`, `make route_detail`, `make eco`,
