@@ -151,12 +151,15 @@ CHECK_STAGE ?= 6_dpl
 check_floorplan: $(B)/$(CHECK_STAGE).odb
 	$(call run,check_floorplan,env CHECK_DB=$(B)/$(CHECK_STAGE).odb $(OPENROAD) scripts/check_floorplan.tcl)
 
+# A comma inside an argument of the run macro would split it
+comma := ,
+
 # Payload rules on the routed design, and the tree's own figures
 check_routed: $(B)/final.odb
 	$(call run,check_routed,env CHECK_DB=$(B)/final.odb $(OPENROAD) scripts/check_routed.tcl)
 
 clock_report: $(B)/final.odb
-	$(call run,clock_report,env CLOCK_DB=$(B)/final.odb CLOCK_PARASITICS=slow_1p08V_125C=$(B)/9_eco3.slow_1p08V_125C.spef,fast_1p32V_m40C=$(B)/9_eco3.fast_1p32V_m40C.spef CLOCK_REPORT=$(B)/reports/10_clock.rpt $(OPENROAD) scripts/clock_report.tcl)
+	$(call run,clock_report,env CLOCK_DB=$(B)/final.odb CLOCK_PARASITICS=slow_1p08V_125C=$(B)/9_eco3.slow_1p08V_125C.spef$(comma)fast_1p32V_m40C=$(B)/9_eco3.fast_1p32V_m40C.spef CLOCK_REPORT=$(B)/reports/10_clock.rpt $(OPENROAD) scripts/clock_report.tcl)
 
 # Each routed check once more on a copy with one planted fault, which it
 # must report

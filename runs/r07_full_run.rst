@@ -187,7 +187,12 @@ but the clock-layer rule.
 
 The routed checks, the clock report, the scan shift simulation and the four-state check were
 started by hand on the final database with the commands of the Makefile's targets while the
-sign-off ran, and ``make signoff`` ran them again after it. The clock-layer rule is the
+sign-off ran, and ``make signoff`` ran them again after it, with the planted faults of the
+routed checks (6 of 6 caught) and of the view checks (7 of 7 caught) and the read-back checks
+of the views, which passed. The Makefile's ``clock_report`` target ran nothing there and
+reported "done": the comma between its two SPEF files split the argument of the run macro, so
+only ``env`` with the first assignment was run. The target was mended (``$(comma)``) and run
+once more on the same database, with the figures above, which equal those of the hand run. The clock-layer rule is the
 payload's own, which the sign-off does not judge, and stands in ``signoff/pending``. Its
 pieces are listed by ``scripts/clock_layer_pieces.tcl``: 292 pieces, 217 of them outside the
 nets' guides, most on Metal3 within 1 um of a buffer's input pin.
