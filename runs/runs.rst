@@ -97,6 +97,6 @@ sign-off's own. Area is the standard-cell area after the stage.
 
 The records are "Run Record: r01 to r03, Placement", "Run Record: r04, Clock Trees and Global
 Route", "Run Record: r04, Routed Repair and Full Sign-Off", "Run Record: r05, Global-Route
-Repair Crash", "Run Record: r06, Full Run at RTL Freeze", "Run Record: r07, Full Run at the Sign-Off's RC"
-and "Run Record: PHASE_STATES Trial",
+Repair Crash", "Run Record: r06, Full Run at RTL Freeze", "Run Record: r07, Full Run at the Sign-Off's RC",
+"Run Record: r07, Clock-Layer Attempts" and "Run Record: PHASE_STATES Trial",
 all in this folder.
