@@ -26,7 +26,7 @@ export ROUTE_THREADS
 SDC_FUNC  := constraints/situla_idd_func.sdc
 SDC_SHIFT := constraints/situla_idd_shift.sdc
 
-.PHONY: all synth floorplan scan pdn place_global place_detail place cts route_global route_detail eco final views
+.PHONY: all synth floorplan scan pdn place_global place_detail place cts route_global route_clock route_detail eco final views
 .PHONY: check_views check_views_faults views_copy layout_picture
 .PHONY: check_floorplan check_routed check_routed_faults clock_report signoff ci clean FORCE
 all: views
@@ -100,23 +100,27 @@ $(eval $(call stamp,8_grt,$(B)/7_cts.odb $(SETUP) flow/route_global.tcl $(SDC_FU
 $(B)/8_grt.odb: $(B)/stamps/8_grt.sum
 	$(call run,8_grt,$(OPENROAD) flow/route_global.tcl)
 
-$(eval $(call stamp,9_drt,$(B)/8_grt.odb $(SETUP) flow/route_detail.tcl $(SDC_FUNC),ROUTE_THREADS OPENROAD_VERSION))
+$(eval $(call stamp,8_clock,$(B)/8_grt.odb $(SETUP) flow/clock_wires.tcl flow/route_clock.tcl,ROUTE_THREADS OPENROAD_VERSION))
+$(B)/8_clock.odb: $(B)/stamps/8_clock.sum
+	$(call run,8_clock,$(OPENROAD) flow/route_clock.tcl)
+
+$(eval $(call stamp,9_drt,$(B)/8_clock.odb $(SETUP) flow/clock_wires.tcl flow/route_detail.tcl $(SDC_FUNC),ROUTE_THREADS OPENROAD_VERSION))
 $(B)/9_drt.odb: $(B)/stamps/9_drt.sum
 	$(call run,9_drt,$(OPENROAD) flow/route_detail.tcl)
 
-$(eval $(call stamp,9_eco,$(B)/9_drt.odb $(SETUP) flow/eco.tcl $(SDC_FUNC),ROUTE_THREADS OPENROAD_VERSION))
+$(eval $(call stamp,9_eco,$(B)/9_drt.odb $(SETUP) flow/clock_wires.tcl flow/eco.tcl $(SDC_FUNC),ROUTE_THREADS OPENROAD_VERSION))
 $(B)/9_eco.odb: $(B)/stamps/9_eco.sum
 	$(call run,9_eco,$(OPENROAD) flow/eco.tcl)
 
 # A second round repairs on the first round's extraction, with placement
 # estimates for the resizer. The first round removes buffer chains, whose
 # merged nets it repairs on wire-load estimates.
-$(eval $(call stamp,9_eco2,$(B)/9_eco.odb $(SETUP) flow/eco.tcl $(SDC_FUNC),ROUTE_THREADS OPENROAD_VERSION))
+$(eval $(call stamp,9_eco2,$(B)/9_eco.odb $(SETUP) flow/clock_wires.tcl flow/eco.tcl $(SDC_FUNC),ROUTE_THREADS OPENROAD_VERSION))
 $(B)/9_eco2.odb: $(B)/stamps/9_eco2.sum
 	$(call run,9_eco2,env ECO_FROM=9_eco ECO_TO=9_eco2 ECO_ESTIMATE=placement $(OPENROAD) flow/eco.tcl)
 
 # Last misses of the extracted timing, by cell sizing judged on the SPEF
-$(eval $(call stamp,9_eco3,$(B)/9_eco2.odb $(SETUP) flow/eco_size.tcl $(SDC_FUNC),ROUTE_THREADS OPENROAD_VERSION))
+$(eval $(call stamp,9_eco3,$(B)/9_eco2.odb $(SETUP) flow/clock_wires.tcl flow/eco_size.tcl $(SDC_FUNC),ROUTE_THREADS OPENROAD_VERSION))
 $(B)/9_eco3.odb: $(B)/stamps/9_eco3.sum
 	$(call run,9_eco3,env ECO_FROM=9_eco2 ECO_TO=9_eco3 $(OPENROAD) flow/eco_size.tcl)
 
@@ -137,6 +141,7 @@ place_detail: $(B)/6_dpl.odb
 place:        place_detail
 cts:          $(B)/7_cts.odb
 route_global: $(B)/8_grt.odb
+route_clock:  $(B)/8_clock.odb
 route_detail: $(B)/9_drt.odb
 eco:          $(B)/9_eco3.odb
 final:        $(B)/final.odb

@@ -4,6 +4,7 @@
 # ==========================================================================
 
 source flow/setup.tcl
+source flow/clock_wires.tcl
 
 # A round reads one routed stage and writes the next, so that a second
 # round can repair what the first one left
@@ -201,9 +202,14 @@ if {!$setup_ok || !$hold_ok || !$electrical_ok} {
     # The router cannot read back its own accesses to the off-grid SRAM and
     # port pins (DRT-1010, unsupported non-orthogonal wire), so every net
     # on a macro pin or a port is routed again too.
+    # The non-leaf clock nets are held with their own wires instead (below),
+    # which the router reads as special wiring, so clk_core and clk_sw keep
+    # their Metal4 and Metal5 routes from the clock-route stage.
+    set clock_names [lmap net [non_leaf_clock_nets] {$net getName}]
     set fixed_pin_nets 0
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        if {[$net getName] in $clock_names} continue
         set on_fixed [expr {[llength [$net getBTerms]] > 0}]
         foreach iterm [$net getITerms] {
             if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -220,6 +226,11 @@ if {!$setup_ok || !$hold_ok || !$electrical_ok} {
     global_route -end_incremental -resistance_aware
     set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
     set route_options [list -output_drc $report_dir/${eco_to}_drc.rpt -droute_end_iter 64 -verbose 1]
+
+    # Non-leaf clock nets that kept their wires are held as special wiring
+    # through every route of the round (clock_wires.tcl). A clock net whose
+    # pins changed has lost its wire and is routed with the signals.
+    set held [hold_clock_wires [non_leaf_clock_nets]]
     detailed_route {*}$route_options
 
     # Rerouted nets can break antenna rules again: diodes as in the
@@ -231,6 +242,7 @@ if {!$setup_ok || !$hold_ok || !$electrical_ok} {
         check_placement
         detailed_route {*}$route_options
     }
+    release_clock_wires $held
     check_antennas -report_file $report_dir/${eco_to}_antennas.rpt
 
 }

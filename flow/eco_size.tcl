@@ -4,6 +4,7 @@
 # ==========================================================================
 
 source flow/setup.tcl
+source flow/clock_wires.tcl
 
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "9_eco2"}]
 set eco_to   [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "9_eco3"}]
@@ -276,6 +277,9 @@ if {$swaps + $slew_swaps > 0} {
     global_route -end_incremental -resistance_aware
     set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
     set route_options [list -output_drc $report_dir/${eco_to}_drc.rpt -droute_end_iter 64 -verbose 1]
+
+    # Non-leaf clock nets held as in the routed repair rounds (eco.tcl)
+    set held [hold_clock_wires [non_leaf_clock_nets]]
     detailed_route {*}$route_options
     for {set round 1} {$round <= 3} {incr round} {
         if {[check_antennas] == 0} break
@@ -284,6 +288,7 @@ if {$swaps + $slew_swaps > 0} {
         check_placement
         detailed_route {*}$route_options
     }
+    release_clock_wires $held
     check_antennas -report_file $report_dir/${eco_to}_antennas.rpt
 }
 connect_supplies

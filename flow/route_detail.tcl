@@ -4,7 +4,8 @@
 # ==========================================================================
 
 source flow/setup.tcl
-load_stage 8_grt
+source flow/clock_wires.tcl
+load_stage 8_clock
 
 set ::clock_tree_built 1
 read_constraints constraints/situla_idd_func.sdc
@@ -26,6 +27,11 @@ set route_options [list \
     -output_drc $report_dir/9_route_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1]
+
+# The non-leaf clock nets come routed from their own stage and are held
+# as special wiring through every route of this stage (clock_wires.tcl),
+# the routed checkpoint included.
+set held [hold_clock_wires [non_leaf_clock_nets]]
 detailed_route {*}$route_options
 
 # Routed checkpoint ahead of the antenna rounds, which move cells
@@ -43,6 +49,7 @@ for {set round 1} {$round <= 3} {incr round} {
     check_placement
     detailed_route {*}$route_options
 }
+release_clock_wires $held
 check_antennas -report_file $report_dir/9_antennas.rpt
 
 save_stage 9_drt
