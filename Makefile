@@ -193,19 +193,31 @@ layout_picture: $(B)/final.odb
 # ==========================================================================
 
 # The whole flow to GDS and the hand-off views, the sign-off run and the
-# project's own checks. Every step runs even when an earlier one fails, and
-# the target fails at the end if any did.
-SIGNOFF_RECORD ?=
+# project's own checks. The own checks only read the final database and the
+# views, so they run beside the sign-off, their output gathered in one log
+# that is printed after it. With SIGNOFF_RELEASE set, a second sign-off run
+# with the release bars runs beside the first, into its own folder. Every
+# step runs even when an earlier one fails, and the target fails at the end
+# if any did.
+SIGNOFF_RECORD  ?=
+SIGNOFF_RELEASE ?=
+OWN_CHECKS_LOG  := $(B)/logs/own_checks.log
 signoff: views
-	@failed=0; \
+	@failed=0; mkdir -p $(B)/logs; \
+	{ own=0; \
+	  $(MAKE) --no-print-directory check_routed || own=1; \
+	  $(MAKE) --no-print-directory check_routed_faults || own=1; \
+	  $(MAKE) --no-print-directory clock_report || own=1; \
+	  $(MAKE) --no-print-directory check_views || own=1; \
+	  $(MAKE) --no-print-directory check_views_faults || own=1; \
+	  python3 scripts/scan_shift.py --odb $(B)/final.odb || own=1; \
+	  scripts/xcheck.sh || own=1; \
+	  echo "own checks: exit $$own"; exit $$own; } > $(OWN_CHECKS_LOG) 2>&1 & own_pid=$$!; \
+	$(if $(SIGNOFF_RELEASE),signoff run signoff/situla_idd.toml -D build=$(B) -j $(THREADS) --out $(B)/signoff_release --release > $(B)/logs/signoff_release.log 2>&1 & release_pid=$$!;) \
 	signoff run signoff/situla_idd.toml -D build=$(B) -j $(THREADS) --out $(B)/signoff $(if $(SIGNOFF_RECORD),--record) || failed=1; \
-	$(MAKE) --no-print-directory check_routed || failed=1; \
-	$(MAKE) --no-print-directory check_routed_faults || failed=1; \
-	$(MAKE) --no-print-directory clock_report || failed=1; \
-	$(MAKE) --no-print-directory check_views || failed=1; \
-	$(MAKE) --no-print-directory check_views_faults || failed=1; \
-	python3 scripts/scan_shift.py --odb $(B)/final.odb || failed=1; \
-	scripts/xcheck.sh || failed=1; \
+	wait $$own_pid || failed=1; \
+	cat $(OWN_CHECKS_LOG); \
+	$(if $(SIGNOFF_RELEASE),wait $$release_pid || failed=1; echo "release run:"; tail -5 $(B)/logs/signoff_release.log;) \
 	exit $$failed
 
 # ==========================================================================
