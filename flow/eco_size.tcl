@@ -256,6 +256,57 @@ puts "extracted timing after sizing, before routing: [slack_line]"
 # Routing of the changed nets
 # ==========================================================================
 
+# The incremental global route gives no guides to a new net whose pins
+# share one gcell, and the detailed router leaves a net without guides
+# unrouted (run r08: setup_9_eco3_133018, from a buffer 3 um from its
+# driver). Such a net gets the guides that a full global route gives a
+# local net: Metal1 at its pins and Metal2 above, over the gcells of its
+# pins.
+proc snap_down {value grid} {
+    set snapped [lindex $grid 0]
+    foreach line $grid {
+        if {$line > $value} break
+        set snapped $line
+    }
+    return $snapped
+}
+
+proc snap_up {value grid limit} {
+    foreach line $grid {
+        if {$line >= $value} {
+            return $line
+        }
+    }
+    return $limit
+}
+
+proc local_guides {names} {
+    set block [ord::get_db_block]
+    set tech  [[ord::get_db] getTech]
+    set grid  [$block getGCellGrid]
+    set die   [$block getDieArea]
+    set grid_x [$grid getGridX]
+    set grid_y [$grid getGridY]
+    set metal1 [$tech findLayer Metal1]
+    set metal2 [$tech findLayer Metal2]
+    set count 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getGuides]] > 0} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        set box [$net getTermBBox]
+        set rect [odb::new_Rect [snap_down [$box xMin] $grid_x] [snap_down [$box yMin] $grid_y] \
+            [snap_up [$box xMax] $grid_x [$die xMax]] [snap_up [$box yMax] $grid_y [$die yMax]]]
+        set pin_guide [odb::dbGuide_create $net $metal1 $metal2 $rect 0]
+        $pin_guide setIsConnectedToTerm 1
+        odb::dbGuide_create $net $metal2 $metal1 $rect 0
+        incr count
+    }
+    puts "local guides: $count nets without guides after the incremental global route"
+    return $count
+}
+
 set touched 0
 if {$swaps + $slew_swaps > 0} {
     global_route -start_incremental
@@ -275,6 +326,7 @@ if {$swaps + $slew_swaps > 0} {
     puts "sizing touched $touched nets"
 
     global_route -end_incremental -resistance_aware
+    local_guides [dict keys $pins_after]
     set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
     set route_options [list -output_drc $report_dir/${eco_to}_drc.rpt -droute_end_iter 64 -verbose 1]
 
