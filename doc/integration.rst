@@ -19,8 +19,8 @@ reset behaviour are given in the Situla-IDD Interface Specification.
 
 The block is not signed off. The open items stand in the README and in the sign-off's list of
 open items. Figures in these notes carry the name of the run that measured them, as listed in the
-Situla-IDD Run Table. Runs r06 and r07 are full runs of the frozen RTL, and the views kept in
-``views/`` come from the routed database of run r07.
+Situla-IDD Run Table. Runs r06 and r07 are full runs of the frozen RTL. Run r08 ran the flow with the clock-route
+stage from run r07's global route, and the views kept in ``views/`` come from its routed database.
 
 2. Views
 ========
@@ -146,7 +146,7 @@ Every signal pin is a shape 0.20 um wide that reaches 1.0 um into the block from
 pins lie on the west, east and south edges in the order of ``flow/pin_order.cfg``, as the
 following table gives. A position is the centre of the pin along its edge, from the block's
 south-west corner, and an index i runs over the bus bits in order. The positions are those of
-the LEF of run r07.
+the LEF of run r08, which equals run r07's.
 
 .. list-table::
    :header-rows: 1
@@ -299,23 +299,23 @@ sign-off's clock check at the typical corner.
      - ``clk_sw`` min / max (ns)
      - ``clk_sw`` mean, spread (ns)
    * - slow_1p08V_125C
-     - 0.676 / 2.111 (run r07)
-     - 2.048, 0.194 (run r07)
-     - 0.387 / 0.440 (run r07)
-     - 0.477, 0.015 (run r07)
+     - 0.656 / 2.113 (run r08)
+     - 2.008, 0.188 (run r08)
+     - 0.387 / 0.432 (run r08)
+     - 0.466, 0.011 (run r08)
    * - typ_1p20V_25C
-     - 0.470 / 1.447 (run r07)
-     - 1.340, 0.127 (run r07)
-     - 0.251 / 0.295 (run r07)
-     - 0.307, 0.013 (run r07)
+     - 0.455 / 1.446 (run r08)
+     - 1.311, 0.122 (run r08)
+     - 0.251 / 0.289 (run r08)
+     - 0.299, 0.009 (run r08)
    * - fast_1p32V_m40C
-     - 0.345 / 1.049 (run r07)
-     - 0.935, 0.082 (run r07)
-     - 0.176 / 0.213 (run r07)
-     - 0.212, 0.011 (run r07)
+     - 0.332 / 1.048 (run r08)
+     - 0.915, 0.078 (run r08)
+     - 0.176 / 0.207 (run r08)
+     - 0.207, 0.008 (run r08)
 
-The registers on ``clk_core`` arrive 1.847 to 2.267 ns after the clock pin at the slow corner and
-the SRAM clock pins 0.859 to 1.186 ns ahead of the register mean (run r07). The timing views
+The registers on ``clk_core`` arrive 1.812 to 2.263 ns after the clock pin at the slow corner and
+the SRAM clock pins 0.833 to 1.171 ns ahead of the register mean (run r08). The timing views
 refer every arc to the block's clock pin, while the budgets of section 5 refer to the register
 mean, so the two differ by the insertion delay.
 
@@ -450,7 +450,7 @@ shift constraints and netlist.
 
 The block has two supply nets, VDD and VSS, and the SRAMs' VDD!, VDDARRAY! and VSS! pins are
 joined to them inside the block. The supply pins are the block's vertical TopMetal1 straps, 8.0
-um wide, as the following table gives (LEF of run r07). Each strap runs from the core's south
+um wide, as the following table gives (LEF of run r08, equal to run r07's). Each strap runs from the core's south
 edge (y = 7.34 or 7.56 um) to y = 1,497.10 um, or to y = 1,200.40 um where the notch lies above
 it. No ring is drawn and TopMetal2 holds nothing of the block.
 
@@ -480,9 +480,9 @@ with a same-net TopMetal1 strap as an ideal source, 334 points on VDD and 316 on
 the TopVia2 arrays and of the chip's grid is left out of that figure and belongs to the chip's
 budget.
 
-The block drew 89.8 mW on the testbench's workload at 116 MHz at the typical corner (run r07).
-With that power the static drop within the block was 3.6 mV (0.30%) on VDD and 4.27 mV (0.36%)
-on VSS (run r07), against the block's share of 3% (36 mV) per rail. The chip's drop down to the
+The block drew 89.7 mW on the testbench's workload at 116 MHz at the typical corner (run r08).
+With that power the static drop within the block was 3.58 mV (0.30%) on VDD and 4.22 mV (0.35%)
+on VSS (run r08), against the block's share of 3% (36 mV) per rail. The chip's drop down to the
 TopVia2 landings comes on top.
 
 9. Reserved Tracks, Notch and TopMetal2

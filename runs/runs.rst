@@ -94,9 +94,19 @@ sign-off's own. Area is the standard-cell area after the stage.
      - 0
      - 0
      - 810,440
+   * - r08
+     - b5ae10e (RTL), 3a7bf80 and c409db9 (scripts); stages to 8_grt from r07
+     - full sign-off, SIGNOFF PASS, every own check passes
+     - +0.252
+     - 0.000
+     - +0.067
+     - 0
+     - 0
+     - 810,473
 
 The records are "Run Record: r01 to r03, Placement", "Run Record: r04, Clock Trees and Global
 Route", "Run Record: r04, Routed Repair and Full Sign-Off", "Run Record: r05, Global-Route
 Repair Crash", "Run Record: r06, Full Run at RTL Freeze", "Run Record: r07, Full Run at the Sign-Off's RC",
-"Run Record: r07, Clock-Layer Attempts" and "Run Record: PHASE_STATES Trial",
+"Run Record: r07, Clock-Layer Attempts", "Run Record: r08, Clock-Route Stage in the Flow" and
+"Run Record: PHASE_STATES Trial",
 all in this folder.

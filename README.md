@@ -8,23 +8,32 @@ flight. Decoded bits leave through an asynchronous FIFO on the packet switch's c
 block is one flat level, `situla_idd`, on IHP SG13G2 at 116 MHz, with ten kit SRAM macros,
 built by the project's own Yosys and OpenROAD Tcl flow driven by make.
 
-![Routed layout](runs/r07_layout.png)
+![Routed layout](runs/r08_layout.png)
 
-The picture shows the routed block of run r07, drawn from its final database by
+The picture shows the routed block of run r08, drawn from its final database by
 `scripts/layout_picture.tcl`: the ten SRAM macros by instance, the standard cells coloured by
 the unit that they belong to, the routing faint, and the keep-out notch at the north-east
 corner.
 
 ## Status
 
-Run r07 ended with **SIGNOFF PASS** from the machine's sign-off: `SIGNOFF PASS situla_idd: 30
-passed; not applicable: frozen, levels, faults, record`. It is not yet the hand-off run, for
-two reasons. The payload's own rule that non-leaf clock wire runs on Metal4 and Metal5 only is
-not met (`scripts/check_routed.tcl` fails on it, and it stands in `signoff/pending`), and the
-run was not a clean one: its third routed repair round was written and started three times
-while the run stood after the second round ("Run Record: r07, Full Run at the Sign-Off's RC").
-The figures below come from run r07 (RTL of commit b5ae10e, scripts of commits b3db759 and
-7140457), and the committed views in `views/` were built by that run.
+Run r08 ended with **SIGNOFF PASS** from the machine's sign-off (`SIGNOFF PASS situla_idd: 31
+passed; not applicable: frozen, levels, faults`), and every project check passed on its final
+database, the payload's clock-layer rule included: 0 pieces below Metal4 on the 273 non-leaf
+clock nets, which the new clock-route stage `8_clock` routes first and alone on Metal4 and
+Metal5 and the later routes hold as special wiring. `signoff/pending` is gone, since nothing is
+open.
+
+The block is not handed off yet: run r08 is not the clean closing run. It reused run r07's
+stages up to the global route from a copied build folder, and its third routed repair round
+ran three times while a miss in that round was fixed ("Run Record: r08, Clock-Route Stage in
+the Flow"). The clean run r09 (`make signoff THREADS=8 SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1`
+from a fresh clone of commit 3283c2c, empty build folder) reproduced run r08's databases by
+checksum up to the clock-route stage, but could not end within the session and was stopped;
+release 1.0 waits for it. The figures below come from run r08 (RTL of commit b5ae10e, scripts
+of commits 3a7bf80 and c409db9), and the committed views in `views/` were built by that run.
+`runs/signoff.csv` still holds run r07's recorded figures, and run r08's record check passed
+against them (19 of 19 within 2%).
 
 RTL freeze: the RTL is frozen at commit `b5ae10e`. Later RTL changes need a reason from a
 report, a review or a failing test. The outline that 52% utilization gives from the frozen
@@ -37,7 +46,7 @@ flat-timing script is needed.
 
 ## Targets and results
 
-The table gives each target against the measured result, from run r07 unless the row says
+The table gives each target against the measured result, from run r08 unless the row says
 otherwise.
 
 | Item | Target | Measured | Source |
@@ -47,38 +56,36 @@ otherwise.
 | Standard cells after synthesis | about 31,000 (ceiling 62,000) | 42,149 | `1_synth` |
 | Utilization at placement start, padding not counted | 52% | 52.03% | `5_gpl`, `scripts/check_routed.tcl` |
 | Outline | 1.6:1, notch of one fifth by one fifth | 2,407.20 x 1,504.44 um (3,621,500 um2), notch 481.44 x 302.40 um | `2_floorplan`, sign-off goals |
-| Setup WNS at slow, func, 5% OCV, extracted | 0 or better | +0.295 ns (`u_detector.metric[16]`) | sign-off slack |
-| Hold WNS at slow / fast, func | 0 or better | +0.223 / +0.071 ns | sign-off slack |
-| Shift mode setup / hold, worst corner | 0 or better | +6.315 ns / +0.072 ns | sign-off slack |
-| Slew, capacitance and fanout, every corner, both modes | no pin over | none over (worst slew 0.506 ns against 0.595 ns at slow) | sign-off electrical |
-| Port registers from their clock's mean arrival | 0.5 ns at most | 0.194 ns on clk_core, 0.015 ns on clk_sw (slow corner) | sign-off clocks |
-| SRAM clock pins ahead of the register mean, slow corner | about 1.0 ns | 0.859 to 1.186 ns (mean 1.032) | `scripts/clock_report.tcl` |
-| Static IR drop per rail, chip feeds 200 um apart | 3% | 0.30% on VDD (3.6 mV), 0.36% on VSS (4.27 mV) | sign-off ir |
-| Power on the workload at 116 MHz, typical corner | none given | 89.8 mW | sign-off power |
-| Global route overflow | 0 | 0 gcells | `8_grt` |
+| Setup WNS at slow, func, 5% OCV, extracted | 0 or better | +0.252 ns (`u_detector.metric[16]`) | sign-off slack |
+| Hold WNS at slow / fast, func | 0 or better | +0.204 / +0.067 ns | sign-off slack |
+| Shift mode setup / hold, worst corner | 0 or better | +6.297 ns / +0.067 ns | sign-off slack |
+| Slew, capacitance and fanout, every corner, both modes | no pin over | none over (worst slew 2.428 ns against 2.507 ns, a one-drive gate at slow) | sign-off electrical |
+| Port registers from their clock's mean arrival | 0.5 ns at most | 0.189 ns on clk_core, 0.011 ns on clk_sw (slow corner) | sign-off clocks |
+| SRAM clock pins ahead of the register mean, slow corner | about 1.0 ns | 0.833 to 1.171 ns (mean 1.013) | `scripts/clock_report.tcl` |
+| Static IR drop per rail, chip feeds 200 um apart | 3% | 0.30% on VDD (3.58 mV), 0.35% on VSS (4.22 mV) | sign-off ir |
+| Power on the workload at 116 MHz, typical corner | none given | 89.7 mW | sign-off power |
+| Global route overflow | 0 | 0 gcells | `8_grt` (run r07; r08 reused it) |
 | Router violations, antenna violations | 0 | 0, 0 | `9_eco3`, sign-off routing and antenna |
 | DRC (kit deck) and LVS | clean | 0 DRC markers from 862 rules, LVS clean (SRAM insides and density rules not checked) | sign-off drc, lvs |
-| Non-leaf clock wire on Metal4 and Metal5 only | every net | 291 pieces of Metal2 or Metal3 (1,674.1 um) on 152 of 273 nets | `scripts/check_routed.tcl` (fails) |
+| Non-leaf clock wire on Metal4 and Metal5 only | every net | 0 pieces below Metal4 on 273 nets (75,853.5 um on Metal4 and Metal5) | `scripts/check_routed.tcl` |
 | No block wire on a reserved Metal5 track | none | none, least clearance 0.22 um | `scripts/check_routed.tcl` |
 | Padding intact in the final placement | every padded cell | 6,335 cells, none without a free site | `scripts/check_routed.tcl` |
 | Notch free of cells and wires | empty | empty | `scripts/check_routed.tcl` |
 | Every rail of both nets reaching TopMetal1 | every rail | 381 VDD and 380 VSS rail segments | `scripts/check_routed.tcl` |
-| Mutants caught, all modules / control logic | 85% / 70% | 90% / 85% (27 of 30, 17 of 20; the six survivors are equivalent, `doc/spec.rst` 11.2) | sign-off mutants |
+| Mutants caught, all modules / control logic | 85% / 70% | 90% / 90% (27 of 30, 18 of 20; survivors traced in `doc/spec.rst` 11.2) | sign-off mutants |
 | Coverage, lines / branches | 90% / 90% | 99.4% / 97.3% | sign-off coverage |
 | Scan chains | 8, 0 to 6 on clk_core, 7 on clk_sw | 7 chains of 737 to 738 and one of 66, shift test of the final netlist passes | `scripts/scan_shift.py` |
 | Hand-off views | LEF and Liberty per corner, read back | LEF and three Liberty files committed, equal to the run's, read-back checks pass | sign-off rebuilt, `make check_views` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | `make signoff` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed (not yet from a clean run) | `make signoff` |
 
 ## Open items
 
-- The payload rule that non-leaf clock wire runs on Metal4 and Metal5 only is not met in the
-  flow's routing. Routed with the signals, a clock buffer's Metal1 pin reaches Metal4 through
-  a Metal3 jog wherever signal wires have taken the Metal4 tracks over the pin. A scripted
-  stage that routes the non-leaf clock nets first and alone on Metal4 and Metal5, on the
-  global route of run r07, left 7 pieces on 3 nets with 0 router violations; it is not yet in
-  the flow. The row `check_routed.clock_layers` stands in `signoff/pending`.
-- Run r07 is not a clean run (see Status). A clean `make signoff` from the landed commit is
-  still to be made, and the release with it.
+- The clean closing run and release 1.0 are not made (see Status). The next clean run is
+  `make signoff THREADS=8 SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1` from a fresh clone, which also
+  runs the release bars beside the sign-off; it takes about four and a half hours.
+- The flow's own extraction reads setup at slow +0.006 ns after the last repair round, against
+  +0.252 ns at sign-off: its margin is thin, and the detailed route with the clock nets held
+  starts from -0.202 ns, against -0.044 ns in run r07.
 - PHASE_STATES = 8 departs from the rule of the nearest cell count. Four states come nearer
   31,000 cells (32,025 against 41,984 at synthesis) but do not decode this channel (bit error
   rate 2.4e-2 after 6 iterations at 9 dB), see "Run Record: PHASE_STATES Trial" in `runs/`.
@@ -115,9 +122,11 @@ read-back checks of the hand-off views and their planted faults (`make check_vie
 `make check_views_faults`), the scan shift simulation of the final netlist and the four-state
 reset check. `make views_copy` copies the built LEF and Liberty into `views/`, and
 `make layout_picture` draws the picture above. It takes about
-four hours with 8 threads, and `SIGNOFF_RECORD=1` also writes `runs/signoff.csv`.
+four and a half hours with 8 threads; the own checks run beside the sign-off,
+`SIGNOFF_RECORD=1` also writes `runs/signoff.csv`, and `SIGNOFF_RELEASE=1` runs the sign-off
+with the release bars beside it (into `build/flow/signoff_release`).
 
-Other targets: `make place`, `make cts`, `make route_global`, `make route_detail`, `make eco`,
+Other targets: `make place`, `make cts`, `make route_global`, `make route_clock`, `make route_detail`, `make eco`,
 `make final` (GDS), `make views` (LEF, Liberty, SPEF, netlist and SDC in `build/flow/views/`),
 `make check_floorplan`, `python3 model/gen_cases.py` (regenerates `tests/cases/`),
 `python3 model/schedule.py` (schedule simulation), and
