@@ -138,12 +138,18 @@ The clock report gives SRAM clock pins 0.833 to 1.171 ns ahead of the register m
 (0.336 to 0.534 ns at fast), and registers on ``clk_core`` 1.812 to 2.263 ns after the pin at
 slow.
 
-6. Not a Clean Run
-==================
+6. Clean Run r09
+================
 
 Run r08 reused run r07's stages up to the global route from a copied build folder, and its
-``9_eco3`` ran three times (section 3), so it is not the closing run. A clean run, r09, was
-started with ``make signoff THREADS=8 SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1`` from a fresh clone
-of commit 3283c2c with an empty build folder. Its databases ``6_dpl``, ``7_cts``, ``8_grt`` and
-``8_clock`` were equal by checksum to run r08's (and run r07's up to ``8_grt``). It could not end
-within the session and was stopped in its routed stages; the clean run is still to be made.
+``9_eco3`` ran three times (section 3), so it is not the closing run. Run r09 is:
+``make signoff THREADS=8 SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1`` from a fresh clone of commit
+3283c2c with an empty build folder, started at 08:18 and ended at 12:03 with exit 0. Every
+database from ``1_synth`` to ``final.odb`` and the four views were equal by checksum to run
+r08's (the GDS files differ, as the stream writer stamps its time). The sign-off gave
+``SIGNOFF PASS situla_idd: 30 passed; not applicable: frozen, levels, faults, record`` and wrote
+``runs/signoff.csv``; the release run beside it gave ``SIGNOFF PASS situla_idd: 31 passed; not
+applicable: frozen, levels, faults``, its record check comparing with run r07's figures. Its
+figures equal run r08's except the control mutants: 85% (17 of 20) against 90%, with mutant
+105 surviving in run r09, which the same draw caught in run r08; the cause was not traced.
+The own checks all passed as in section 5.

@@ -103,6 +103,15 @@ sign-off's own. Area is the standard-cell area after the stage.
      - 0
      - 0
      - 810,473
+   * - r09
+     - 3283c2c, clean run of the whole flow
+     - full sign-off and release bars, SIGNOFF PASS, every own check passes; databases equal to r08's
+     - +0.252
+     - 0.000
+     - +0.067
+     - 0
+     - 0
+     - 810,473
 
 The records are "Run Record: r01 to r03, Placement", "Run Record: r04, Clock Trees and Global
 Route", "Run Record: r04, Routed Repair and Full Sign-Off", "Run Record: r05, Global-Route

@@ -17,23 +17,23 @@ corner.
 
 ## Status
 
-Run r08 ended with **SIGNOFF PASS** from the machine's sign-off (`SIGNOFF PASS situla_idd: 31
-passed; not applicable: frozen, levels, faults`), and every project check passed on its final
-database, the payload's clock-layer rule included: 0 pieces below Metal4 on the 273 non-leaf
-clock nets, which the new clock-route stage `8_clock` routes first and alone on Metal4 and
-Metal5 and the later routes hold as special wiring. `signoff/pending` is gone, since nothing is
-open.
+**Release 1.0** is commit 3283c2c with run r09, its clean closing run: `make signoff THREADS=8
+SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1` from a fresh clone of that commit with an empty build
+folder, left alone until it ended. The sign-off gave `SIGNOFF PASS situla_idd: 30 passed; not
+applicable: frozen, levels, faults, record` (the record was written to `runs/signoff.csv`), and
+the release run beside it gave `SIGNOFF PASS situla_idd: 31 passed; not applicable: frozen,
+levels, faults` with the release bars. Every project check passed on the final database:
+the routed payload rules, the clock-layer rule included (0 pieces below Metal4 on the 273
+non-leaf clock nets, routed first and alone by stage `8_clock` and held as special wiring by
+the later routes), 6 of 6 routed planted faults and 7 of 7 view faults caught, the view
+read-backs, the scan shift simulation of the final netlist and the four-state check. Nothing
+stands open in `signoff/pending`, which is gone.
 
-The block is not handed off yet: run r08 is not the clean closing run. It reused run r07's
-stages up to the global route from a copied build folder, and its third routed repair round
-ran three times while a miss in that round was fixed ("Run Record: r08, Clock-Route Stage in
-the Flow"). The clean run r09 (`make signoff THREADS=8 SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1`
-from a fresh clone of commit 3283c2c, empty build folder) reproduced run r08's databases by
-checksum up to the clock-route stage, but could not end within the session and was stopped;
-release 1.0 waits for it. The figures below come from run r08 (RTL of commit b5ae10e, scripts
-of commits 3a7bf80 and c409db9), and the committed views in `views/` were built by that run.
-`runs/signoff.csv` still holds run r07's recorded figures, and run r08's record check passed
-against them (19 of 19 within 2%).
+Run r09 rebuilt every database of the development run r08 equal by checksum, the final
+database and the four views included (the GDS files differ only in their write time), so the
+figures below, taken from run r08, are run r09's too; the sign-off figures of the two runs
+agree except the control mutants, 85% (17 of 20) in run r09 against 90% in run r08, where
+mutant 105 survived in run r09 ("Run Record: r08, Clock-Route Stage in the Flow").
 
 RTL freeze: the RTL is frozen at commit `b5ae10e`. Later RTL changes need a reason from a
 report, a review or a failing test. The outline that 52% utilization gives from the frozen
@@ -46,7 +46,7 @@ flat-timing script is needed.
 
 ## Targets and results
 
-The table gives each target against the measured result, from run r08 unless the row says
+The table gives each target against the measured result, from run r08, equal to run r09 (see Status), unless the row says
 otherwise.
 
 | Item | Target | Measured | Source |
@@ -72,17 +72,16 @@ otherwise.
 | Padding intact in the final placement | every padded cell | 6,335 cells, none without a free site | `scripts/check_routed.tcl` |
 | Notch free of cells and wires | empty | empty | `scripts/check_routed.tcl` |
 | Every rail of both nets reaching TopMetal1 | every rail | 381 VDD and 380 VSS rail segments | `scripts/check_routed.tcl` |
-| Mutants caught, all modules / control logic | 85% / 70% | 90% / 90% (27 of 30, 18 of 20; survivors traced in `doc/spec.rst` 11.2) | sign-off mutants |
+| Mutants caught, all modules / control logic | 85% / 70% | 90% / 85% in run r09 (27 of 30, 17 of 20; the six survivors are traced in `doc/spec.rst` 11.2) | sign-off mutants |
 | Coverage, lines / branches | 90% / 90% | 99.4% / 97.3% | sign-off coverage |
 | Scan chains | 8, 0 to 6 on clk_core, 7 on clk_sw | 7 chains of 737 to 738 and one of 66, shift test of the final netlist passes | `scripts/scan_shift.py` |
 | Hand-off views | LEF and Liberty per corner, read back | LEF and three Liberty files committed, equal to the run's, read-back checks pass | sign-off rebuilt, `make check_views` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed (not yet from a clean run) | `make signoff` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (run r09, clean), release bars passed | `make signoff` |
 
 ## Open items
 
-- The clean closing run and release 1.0 are not made (see Status). The next clean run is
-  `make signoff THREADS=8 SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1` from a fresh clone, which also
-  runs the release bars beside the sign-off; it takes about four and a half hours.
+Deviations kept in release 1.0, and what was not checked:
+
 - The flow's own extraction reads setup at slow +0.006 ns after the last repair round, against
   +0.252 ns at sign-off: its margin is thin, and the detailed route with the clock nets held
   starts from -0.202 ns, against -0.044 ns in run r07.
