@@ -41,7 +41,7 @@ The first review found the nine faults listed in the following table.
        context's XDD bank under the bit mask, 16 couples a word, and a readout of ceil(N/16)
        words follows in natural order.
      - ``test=mixed`` (N = 48 with pi(0) = 1, A/B swaps), every data word compared;
-       ``test=latency`` (23,929 cycles against 25,600), sign-off bench and goals in run r07
+       ``test=latency`` (23,929 cycles against 25,600), sign-off bench and goals in run r09
    * - R2
      - A new burst overwrote the banks of a burst that was still waiting for its final
        decoder pass (6-iteration burst, then a 1-iteration burst, then a third).
@@ -49,7 +49,7 @@ The first review found the nine faults listed in the following table.
      - A context's next burst starts its first detector pass only after the previous burst
        there has ended its readout. The bank switch never grants one context to both engines.
      - ``test=mixed`` (512 couples at 6 iterations, 48 at 1, 48 at 2); assertion in
-       ``bank_switch``; sign-off bench in run r07
+       ``bank_switch``; sign-off bench in run r09
    * - R3
      - At one beat per 8 cycles a 512-couple load takes about 4,100 cycles. With only 520 of
        them hidden, a trace of the plan settled at 14,596 cycles per burst against 13,500.
@@ -58,14 +58,14 @@ The first review found the nine faults listed in the following table.
        with the symbol bank's address direction alternating per burst so that writes trail
        reads. See also S1.
      - Schedule simulation in the model at one beat per 8 cycles; ``test=workload`` figure
-       ``cycles_per_burst`` (12,536 against 13,500, sign-off goals in run r07)
+       ``cycles_per_burst`` (12,536 against 13,500, sign-off goals in run r09)
    * - R4
      - With two contexts the status words come in pairs, so a mean over bursts 2 to n depended
        on whether n was odd or even (12,600 against 14,700).
      - Low
      - The figure is (t8 - t2) / 6, an even number of intervals. Ten bursts are streamed so
        that bursts 7 and 8 are not the last in the pipeline (see S1).
-     - ``test=workload``; sign-off goals in run r07
+     - ``test=workload``; sign-off goals in run r09
    * - R5
      - A core reset after 10 of 32 data words flushed the FIFO, and the switch took the next
        burst's words as part of a 42-word frame. The read side could also pop during the
@@ -76,7 +76,7 @@ The first review found the nine faults listed in the following table.
        asynchronous clear of its pointers (see S2).
      - ``test=reset_core_delivery`` (held east word taken in the first ``clk_sw`` cycle after
        the release, then one abort word), ``test=reset_switch_load`` (west beat taken in the
-       first ``clk_core`` cycle), ``test=reset_switch_delivery``; sign-off bench in run r07
+       first ``clk_core`` cycle), ``test=reset_switch_delivery``; sign-off bench in run r09
    * - R6
      - A burst that lost its end marker swallowed the next burst, and its 812 beats overran
        the 9-bit symbol address.
@@ -84,7 +84,7 @@ The first review found the nine faults listed in the following table.
      - A start marker closes any open burst with an error status word. A burst that reaches
        its configured beat count without an end marker is closed the same way. Writes never
        pass the configured length.
-     - ``test=malformed``; sign-off bench in run r07
+     - ``test=malformed``; sign-off bench in run r09
    * - R7
      - Metal1 rails at a 3.78 um pitch and reserved Metal5 tracks 1.68 um apart leave a
        0.37 um window for a TopVia1 pad, so no VDD rail could reach TopMetal1.
@@ -92,8 +92,8 @@ The first review found the nine faults listed in the following table.
      - Each rail is stacked to Metal4 under a TopMetal1 strap and jogged on Metal4 to a Metal5
        pad centred between reserved tracks. The grid check traces every rail of both nets.
      - Grid check on the grid stage and on the routed database (``scripts/check_routed.tcl``,
-       381 VDD and 380 VSS rail segments reach TopMetal1 in run r07); sign-off grid and ir in run
-       r07, fed at the chip's TopMetal2 crossings
+       381 VDD and 380 VSS rail segments reach TopMetal1 in run r09); sign-off grid and ir in run
+       r09, fed at the chip's TopMetal2 crossings
    * - R8
      - With the SRAM clock branch only 0.4 ns early, SRAM input hold failed by 0.52 ns on
        about 500 pins, with no delay cells in the area budget.
@@ -101,15 +101,15 @@ The first review found the nine faults listed in the following table.
      - The SRAM clock branch is about 1.0 ns earlier than the register sinks, and residual
        delay cells are placed at the pin edges and counted.
      - Placed timing report (SRAM read and input-hold budgets); clock report on the routed
-       tree (SRAM pins 0.859 to 1.186 ns early at slow in run r07); sign-off slack at slow and
-       fast in run r07
+       tree (SRAM pins 0.833 to 1.171 ns early at slow in run r09); sign-off slack at slow and
+       fast in run r09
    * - R9
      - The kit ships SRAM Liberty at fast_1p32V_m55C only, so scripts that pick views by the
        cells' corner name leave the macros untimed at fast hold.
      - Low
      - The m55C view is named explicitly for the fast corner, and fast-corner SRAM figures are
        marked as resting on a view 15 C colder than the cells'.
-     - Sign-off corners and slack at the fast corner, run r07
+     - Sign-off corners and slack at the fast corner, run r09
 
 3. Second reading
 =================
@@ -138,7 +138,7 @@ is settled as the following table shows.
        an older burst has completed three passes, which keeps the contexts three passes apart
        so that their loads never meet on the west port. Ten bursts are streamed and the figure
        is still taken from t2 to t8.
-     - Schedule simulation; ``test=workload`` and ``test=fast``; sign-off goals in run r07
+     - Schedule simulation; ``test=workload`` and ``test=fast``; sign-off goals in run r09
    * - S2
      - Either reset cleared FIFO flip-flops that feed running logic in the other clock domain,
        so the east port could deliver a wrong word or the readout could hang.
@@ -148,14 +148,14 @@ is settled as the following table shows.
        its pointer with the write pointer, and pushes wait until the read side is free again.
      - Unit test of the output path with both clocks; ``test=reset_core_delivery``,
        ``test=reset_switch_delivery``, ``test=reset_core_load``, ``test=reset_switch_load``;
-       sign-off bench and crossings in run r07
+       sign-off bench and crossings in run r09
    * - S3
      - The outcome of an end marker before the configured beat count was undefined, so old
        symbols could be decoded as data.
      - Medium
      - The burst is closed at once with status code SHORT, in arrival order and without data
        words. If its first detector pass had already started, that pass ends without output.
-     - ``test=malformed``; sign-off bench in run r07
+     - ``test=malformed``; sign-off bench in run r09
    * - S4
      - A switch reset with three complete bursts waiting in the FIFO erased all three, although
        the plan only mentioned the burst in delivery. Freeing that burst's context literally
@@ -164,4 +164,4 @@ is settled as the following table shows.
      - Either reset drops every burst with words in the FIFO. After a switch reset the core
        side discards the rest of a partly pushed burst, which frees that context alone. Bursts
        whose readout has not started are kept.
-     - ``test=fifo_full``; sign-off bench in run r07
+     - ``test=fifo_full``; sign-off bench in run r09
