@@ -14,8 +14,9 @@ Situla-IDD Design Review Record
 The implementation plan was reviewed against the hand-off sheet, the kit's SRAM and cell views
 and the plan's own budgets before any design work. Each finding below gives a concrete case in
 which the plan failed, the change made to the plan, and the test or run that covers it. The
-second part lists cases raised by a later reading of the plan, with the same columns. Bench
-runs are named by their plusargs (for example ``test=workload``), flow results by their stage.
+second part lists cases raised by a later reading of the plan, with the same columns, and the
+third the review of release 1.1. Bench runs are named by their plusargs (for example
+``test=workload``), flow results by their stage.
 
 2. First review
 ===============
@@ -165,3 +166,63 @@ is settled as the following table shows.
        side discards the rest of a partly pushed burst, which frees that context alone. Bursts
        whose readout has not started are kept.
      - ``test=fifo_full``; sign-off bench in run r09
+
+4. Release 1.1
+==============
+
+The release 1.1 change, the LOWCONF count made as a functional ECO on the routed release 1.0
+database (Situla-IDD Specification, section 2.7), was reviewed against the released RTL and
+flow. The review found the four faults listed in the following table. The cover column states
+the plan for the ECO level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ``sp_data[15:10]`` in ``burst_ctrl`` is reset to 0 and loaded only with 0, so synthesis
+       removed the six flops, and the FIFO write data of bits 15 to 10 reduced to the data
+       word's bits gated by ``sp_valid``. An ECO that adds only the cone, the count and six
+       status flops leaves ``dec_data[15:10]`` at 0 for a decoded burst with LOWCONF = 5, and
+       equivalence fails on the FIFO entry registers.
+     - High
+     - The FIFO write-data cone of bits 15 to 10 is part of the edit. Start gates removed there
+       are listed under the sign-off's frozen exceptions with their reason and counted in the
+       cell target.
+     - Patched bench, LOWCONF of every status word compared against the model in every run;
+       equivalence of the ECO netlist against the synthesis of the patched RTL
+   * - E2
+     - The flow's clock tracing passes through clock gates, so a leaf behind ``u_cg_det``
+       counts as ``clk_core``. Status flops hung there get no edge at ``push_go`` in the
+       single-burst latency run, because the detector is idle after its last pass, and LOWCONF
+       stays 0. Behind ``u_cg_dec`` the gate is already closed before ``push_go``.
+     - Medium
+     - Each new flop hangs on a leaf behind the same clock gate as its RTL register, traced to
+       the gate's output. The status bits go on ungated ``clk_core`` leaves, ``low_margin``
+       and ``low_count`` on ``u_cg_dec`` leaves.
+     - ``test=latency`` LOWCONF check, whose second lone burst carries LOWCONF 6; equivalence
+       of register clocks; routed clock report
+   * - E3
+     - LappA and LappB are combinational nets that do not survive synthesis, so the cone is
+       copied from the posterior registers. Four 12-bit maxima (about 140 cells), two
+       subtractors (about 70), window tests, count, status bits and FIFO path (about 60) and
+       buffers for the fanout limit of 8 come to about 320 cells against a cap of 350.
+     - Medium
+     - The patch is synthesized first, its new and changed cones are counted with their
+       buffers, and the cap is set at twice that count.
+     - The ECO's own goal on cells added, against the counted cones
+   * - E4
+     - The 13 new scan flops make 5,244 registers against 5,231 in the chain list, so the scan
+       shift simulation stops on the mismatch. The integration notes still give chains of 737
+       and 738 flops, and a flop stitched after a synchronizer's first stage fails crossings.
+     - Medium
+     - The ECO writes a new chain list, spreads the new flops over chains 0 to 6 and skips
+       synchronizer pairs. Release 1.1 restates the chain lengths in the integration notes and
+       the scan document.
+     - Scan shift simulation of the ECO netlist; sign-off crossings; floorplan and scan check
+       on the ECO database

@@ -422,16 +422,25 @@ The status word holds the fields of the following table.
      - CODE
      - Outcome of the burst (table below)
    * - [15:10]
-     -
-     - 0
+     - LOWCONF
+     - From release 1.1, the number of couples of a decoded burst with a decision margin under
+       16, saturating at 63. 0 in release 1.0.
    * - [9:0]
      - N
      - From configuration word 0
 
 TAG, ITER and N are copied from configuration word 0 as received, even when they are out of
 range. They are 0 when the burst has no word 0, which happens only when a start marker arrives
-on a symbol beat. The abort status word is 0x0006_0000, with every field but CODE at 0. The
-codes are listed in the following table.
+on a symbol beat.
+
+LOWCONF counts the couples k < N of a decoded burst whose decision margin in the final
+half-iteration, ``min(|LappA|, |LappB|)``, is below 16. LappA and LappB are the differences
+whose signs give the decisions (Situla-IDD Specification, section 2.3). The count saturates at
+63 and changes no data word. A burst closed with an error carries LOWCONF = 0. In release 1.0
+these bits are 0 for every burst.
+
+The abort status word is 0x0006_0000, with every field but CODE at 0. The codes are listed in
+the following table.
 
 .. list-table::
    :header-rows: 1

@@ -301,6 +301,65 @@ pointers crossing through two-flop synchronizers. The entries are flip-flops. Th
 registered and holds each beat until it is taken. Either reset flushes the FIFO without an
 asynchronous clear of its pointers, as section 6 describes.
 
+2.7 Low-Confidence Count
+------------------------
+
+From release 1.1 the status word of a decoded burst carries LOWCONF in bits [15:10], the
+number of couples k < N whose decision margin in the final half-iteration is below 16,
+saturating at 63. Release 1.0 carries 0 there. The field is defined at the port in the
+interface specification, section 5.3.
+
+The margin test uses the 12-bit differences LappA and LappB of section 2.3, whose signs give
+a_hat and b_hat. A couple has a low margin when::
+
+   -16 < LappA < 16  or  -16 < LappB < 16
+
+which is ``min(|LappA|, |LappB|) < 16``. The reference model asserts that neither magnitude
+exceeds 2,047 in a final pass, so the 12-bit differences equal the true ones.
+
+The count and its hand-over to the status word use the registers of the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 18 40
+
+   * - Register
+     - Bits
+     - Clock
+     - Function
+   * - ``decoder_app.low_margin``
+     - 1
+     - Decoder gate
+     - The margin test, registered beside ``hard_a`` and ``hard_b`` in the same stage
+   * - ``decoder.low_count``
+     - 6
+     - Decoder gate
+     - Cleared when a final pass launches. Incremented, up to 63, on every C1 backward step of
+       the final pass whose ``low_margin`` is set.
+   * - ``burst_ctrl.sp_data[15:10]``
+     - 6
+     - ``clk_core``
+     - Loaded at ``push_go`` with ``low_count`` for a burst of CODE 0, else with 0
+
+Each C1 backward step of the final pass counts one couple, so the count covers exactly the N
+couples of the burst.
+
+One count serves both contexts because of the turn rule of section 3.3. The decoder starts a
+burst's final pass only when the burst's sequence number equals the output turn, and the turn
+advances only when that burst's status word is taken. No other final pass can therefore launch
+between the end of burst X's final pass and the push of X's status word. Passes that are not
+final neither clear nor count, so a pass of the other context that starts before the push
+leaves the count alone. The decoder's clock gate closes once its busy flag falls, before
+``push_go``, and ``low_count`` holds its value while the gate is closed. The status register
+runs on the ungated ``clk_core``, so it takes the count at ``push_go`` whichever engine is
+active.
+
+A burst closed with an error and the abort status word carry LOWCONF = 0. Every other bit,
+cycle and flag at the ports is as in release 1.0, and throughput and latency do not change.
+The RTL of release 1.0 stays as frozen. The change is the patch ``eco/lowconf.patch`` to the
+RTL, the model and the testbench, which ``eco/eco.mk`` applies to a copy of the release 1.0
+sources before it writes the test cases again from the patched model.
+
 3. Schedule
 ===========
 
@@ -1165,3 +1224,46 @@ matched the unchanged design's except where the following table says.
      - ``gap_count`` is written only in the GAP state and on entry to it, and it holds 0 from
        reset or 3 after a pass anywhere else. It is therefore 2 only in GAP. The detector's
        outputs matched in every cycle.
+
+11.3 Release 1.1 Cases
+----------------------
+
+In release 1.1 the testbench compares the LOWCONF field of every status word it takes with the
+model's expected value, on its own and ahead of the comparison of the whole word, so a wrong
+count fails the run with a message that names LOWCONF. The abort status word is held to
+LOWCONF = 0. Each compared status word is printed, and the run ends with the number compared,
+the smallest and largest LOWCONF of decoded bursts and the number at 63. A run also fails when
+no status word was compared, or when that number differs from the bursts and abort status
+words that came out.
+
+The patched model writes LOWCONF into the expected outputs of every case. One case changes. The
+second lone burst of the latency case (tag B1) is sent at Eb/N0 = 4.2 dB, so that a burst whose
+status word is built while the detector is idle carries a count other than 0. It keeps N = 512,
+rate 1/2 and ITER 6, so its latency check stands as before. The runs cover LOWCONF as the
+following table gives, with the values that the model writes for PHASE_STATES 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Runs
+     - LOWCONF
+   * - ``workload``, ``fast``
+     - 0 in all ten bursts. Both contexts are in flight, so final passes run while the other
+       context loads or runs the detector.
+   * - ``latency``
+     - 0 for B0 and 6 for B1, each a lone burst. 0 for the four bursts closed with an error.
+   * - ``rates``
+     - 0 to 63 at both paces. Bursts CA, CB, CC and CD saturate at 63.
+   * - ``mixed``
+     - 0, 3, 16 (N = 16, every couple) and 9
+   * - ``malformed``
+     - 0, 42 and 24 for the decoded bursts, 0 for the nine bursts closed with an error
+   * - ``backpressure``, ``reset_core_load``, ``reset_switch_load``, ``fifo_full``
+     - 0 to 35 (the short case), with each reset alone while bursts load and decode
+   * - ``reset_core_delivery``, ``reset_switch_delivery``
+     - The values of the mixed case, and 0 in the abort status word after the core reset
+
+Couples whose smaller magnitude is exactly 16 occur in the cases with that difference at -16
+and at +16. A window that admits -16, admits +16 or stops at 15 changes the LOWCONF of 8 to 13
+decoded bursts in the model, so the edges of the margin test are exercised on both sides.

@@ -6,16 +6,18 @@
 #
 # Usage: scripts/xcheck.sh [FILE ...]
 # Each FILE replaces the RTL file of the same name, for a deliberate fault.
+# XCHECK_DESIGN names another design description, such as the ECO level's.
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/tb/xcheck
+design=${XCHECK_DESIGN:-design.json}
+out=build/tb/xcheck/$(basename "$design" .json)
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$out"
 
-# RTL in the order of design.json
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+# RTL in the order of the design description
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 
 # Replacements
 for file in "$@"; do

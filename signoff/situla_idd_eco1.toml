@@ -128,13 +128,26 @@ built     = "$build/views/situla_idd_fast_1p32V_m40C.lib"
 # --------------------------------------------------------------------------
 
 # The ECO starts from the routed release 1.0 database and keeps its ports,
-# pin shapes and order, outline and placement.
+# pin shapes and order, outline and placement. Fill is taken out for the
+# new cells and put back after them. The write-data gates of status bits
+# 15 to 10, which drove those bits low outside a status word, are removed
+# (eco/eco_netlist.py lists them in its report).
 [frozen]
 start  = "$start/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["FILLER_*"]
-reason = "filler cells are removed for the new cells and inserted again after them"
+reason = "fill is removed before the new cells are placed and inserted again after them"
 
 # --------------------------------------------------------------------------
 # ECO targets
 # --------------------------------------------------------------------------
+
+# Twice the 661 cells of the new and changed cones in the patched
+# synthesis: 13 registers and 648 gates, copied from register outputs
+[[goal]]
+figure = "cells_added"
+max    = 1322
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
