@@ -192,16 +192,19 @@ layout_picture: $(B)/final.odb
 # Sign-off
 # ==========================================================================
 
-# The whole flow to GDS and the hand-off views, the sign-off run and the
-# project's own checks. The own checks only read the final database and the
-# views, so they run beside the sign-off, their output gathered in one log
-# that is printed after it. With SIGNOFF_RELEASE set, a second sign-off run
-# with the release bars runs beside the first, into its own folder. Every
-# step runs even when an earlier one fails, and the target fails at the end
-# if any did.
+# Both levels are built and signed off: release 1.0 to GDS and views, then
+# its sign-off and own checks side by side with the ECO stages, then the
+# ECO level's sign-off and own checks. The own checks only read the final
+# database and the views, so they run beside the sign-off, their output
+# gathered in one log per level that is printed after it. With
+# SIGNOFF_RELEASE set, a second sign-off run of each level with the release
+# bars runs beside the first, into its own folder. Every step runs even
+# when an earlier one fails, and the target fails at the end if any did.
 SIGNOFF_RECORD  ?=
 SIGNOFF_RELEASE ?=
+SIGNOFF_JOBS    ?= 6
 OWN_CHECKS_LOG  := $(B)/logs/own_checks.log
+ECO_CHECKS_LOG  := $(B)/logs/eco1_own_checks.log
 signoff: views
 	@failed=0; mkdir -p $(B)/logs; \
 	{ own=0; \
@@ -213,11 +216,23 @@ signoff: views
 	  python3 scripts/scan_shift.py --odb $(B)/final.odb || own=1; \
 	  scripts/xcheck.sh || own=1; \
 	  echo "own checks: exit $$own"; exit $$own; } > $(OWN_CHECKS_LOG) 2>&1 & own_pid=$$!; \
-	$(if $(SIGNOFF_RELEASE),signoff run signoff/situla_idd.toml -D build=$(B) -j $(THREADS) --out $(B)/signoff_release --release > $(B)/logs/signoff_release.log 2>&1 & release_pid=$$!;) \
-	signoff run signoff/situla_idd.toml -D build=$(B) -j $(THREADS) --out $(B)/signoff $(if $(SIGNOFF_RECORD),--record) || failed=1; \
+	$(if $(SIGNOFF_RELEASE),signoff run signoff/situla_idd.toml -D build=$(B) -j $(SIGNOFF_JOBS) --out $(B)/signoff_release --release > $(B)/logs/signoff_release.log 2>&1 & release_pid=$$!;) \
+	signoff run signoff/situla_idd.toml -D build=$(B) -j $(SIGNOFF_JOBS) --out $(B)/signoff $(if $(SIGNOFF_RECORD),--record) > $(B)/logs/signoff.log 2>&1 & base_pid=$$!; \
+	$(MAKE) --no-print-directory eco_views ROUTE_THREADS=$(SIGNOFF_JOBS) > $(B)/logs/eco1_stages.log 2>&1 || { failed=1; echo "ECO stages failed:"; tail -20 $(B)/logs/eco1_stages.log; }; \
+	wait $$base_pid || failed=1; \
 	wait $$own_pid || failed=1; \
-	cat $(OWN_CHECKS_LOG); \
-	$(if $(SIGNOFF_RELEASE),wait $$release_pid || failed=1; echo "release run:"; tail -5 $(B)/logs/signoff_release.log;) \
+	$(if $(SIGNOFF_RELEASE),wait $$release_pid || failed=1;) \
+	$(MAKE) --no-print-directory eco_checks > $(ECO_CHECKS_LOG) 2>&1 & eco_own_pid=$$!; \
+	$(if $(SIGNOFF_RELEASE),signoff run signoff/situla_idd_eco1.toml -D build=$(E) -D start=$(B) -j $(SIGNOFF_JOBS) --out $(E)/signoff_release --release > $(B)/logs/eco1_signoff_release.log 2>&1 & eco_release_pid=$$!;) \
+	signoff run signoff/situla_idd_eco1.toml -D build=$(E) -D start=$(B) -j $(THREADS) --out $(E)/signoff $(if $(SIGNOFF_RECORD),--record) > $(B)/logs/eco1_signoff.log 2>&1 || failed=1; \
+	wait $$eco_own_pid || failed=1; \
+	$(if $(SIGNOFF_RELEASE),wait $$eco_release_pid || failed=1;) \
+	echo "== situla_idd sign-off"; tail -40 $(B)/logs/signoff.log; \
+	echo "== situla_idd own checks"; cat $(OWN_CHECKS_LOG); \
+	$(if $(SIGNOFF_RELEASE),echo "== situla_idd release run"; tail -5 $(B)/logs/signoff_release.log;) \
+	echo "== situla_idd_eco1 sign-off"; tail -40 $(B)/logs/eco1_signoff.log; \
+	echo "== situla_idd_eco1 own checks"; cat $(ECO_CHECKS_LOG); \
+	$(if $(SIGNOFF_RELEASE),echo "== situla_idd_eco1 release run"; tail -5 $(B)/logs/eco1_signoff_release.log;) \
 	exit $$failed
 
 # ==========================================================================
@@ -237,7 +252,7 @@ ECO_SRC_STAMP := $(ECO_SRC)/applied
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(shell jq -r '.files[]' design.json))
 CELL_LIB_TYP  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
-.PHONY: eco_synth eco_edit eco_final eco_views eco_views_copy eco_checks
+.PHONY: eco_synth eco_edit eco_repair eco_final eco_views eco_views_copy eco_checks
 
 $(ECO_RTL_FILES): $(ECO_SRC_STAMP) ;
 
@@ -251,8 +266,8 @@ $(eval $(call stamp,eco1_netlist,$(B)/final.odb $(E)/synth/1_synth.v eco/eco_net
 $(E)/eco_netlist.tcl: $(B)/stamps/eco1_netlist.sum
 	@mkdir -p $(E)/reports
 	$(call run,eco1_netlist,python3 eco/eco_netlist.py --start $(B)/final.v --reference $(E)/synth/1_synth.v \
-	  --liberty $(CELL_LIB_TYP) --new 'u_decoder.u_app.low_margin$$' 'u_decoder.low_count[' 'u_burst_ctrl.sp_data[1' \
-	  --changed 'u_out_path.u_fifo.entry[' --out $(E)/eco_netlist.tcl --report $(E)/reports/eco_netlist.txt)
+	  --liberty $(CELL_LIB_TYP) --new 'u_decoder\.u_app\.low_margin\$$' 'u_decoder\.low_count\[[0-5]\]' 'u_burst_ctrl\.sp_data\[1[0-5]\]' \
+	  --changed 'u_out_path\.u_fifo\.entry\[\d+\]\[1[0-5]\]' --out $(E)/eco_netlist.tcl --report $(E)/reports/eco_netlist.txt)
 
 # The edit on the routed database: cells, placement in free sites and
 # incremental routing
@@ -260,10 +275,16 @@ $(eval $(call stamp,eco1_edit,$(B)/final.odb $(E)/eco_netlist.tcl $(SETUP) flow/
 $(E)/11_edit.odb: $(B)/stamps/eco1_edit.sum
 	$(call run,eco1_edit,env FLOW_BUILD=$(E) ECO_START=$(B) $(OPENROAD) eco/eco_edit.tcl)
 
+# Repair of the new cells on the extracted timing, with every start cell
+# kept in place and size; a database that meets timing passes unchanged
+$(eval $(call stamp,eco1_repair,$(E)/11_edit.odb $(E)/eco_netlist.tcl $(SETUP) flow/clock_wires.tcl eco/eco_common.tcl eco/eco_repair.tcl $(SDC_FUNC),ROUTE_THREADS OPENROAD_VERSION))
+$(E)/12_repair.odb: $(B)/stamps/eco1_repair.sum
+	$(call run,eco1_repair,env FLOW_BUILD=$(E) $(OPENROAD) eco/eco_repair.tcl)
+
 # The 1.0 finishing script reads the last routed stage as 9_eco3
-$(E)/9_eco3.odb: $(E)/11_edit.odb
-	cp $(E)/11_edit.odb $@
-	for corner in slow_1p08V_125C fast_1p32V_m40C; do cp $(E)/11_edit.$$corner.spef $(E)/9_eco3.$$corner.spef; done
+$(E)/9_eco3.odb: $(E)/12_repair.odb
+	cp $(E)/12_repair.odb $@
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do cp $(E)/12_repair.$$corner.spef $(E)/9_eco3.$$corner.spef; done
 
 $(eval $(call stamp,eco1_final,$(E)/9_eco3.odb $(SETUP) flow/finish.tcl,OPENROAD_VERSION KLAYOUT_VERSION))
 $(E)/final.odb: $(B)/stamps/eco1_final.sum
@@ -275,6 +296,7 @@ $(E)/views/$(DESIGN).lef: $(B)/stamps/eco1_views.sum
 
 eco_synth: $(E)/synth/1_synth.v
 eco_edit:  $(E)/11_edit.odb
+eco_repair: $(E)/12_repair.odb
 eco_final: $(E)/final.odb
 eco_views: $(E)/views/$(DESIGN).lef
 

@@ -419,8 +419,8 @@ def main():
     parser.add_argument("--start", required=True, help="netlist of the start database")
     parser.add_argument("--reference", required=True, help="synthesis of the patched RTL")
     parser.add_argument("--liberty", required=True)
-    parser.add_argument("--new", nargs="+", required=True, help="expected new registers, prefixes")
-    parser.add_argument("--changed", nargs="+", required=True, help="expected changed registers, prefixes")
+    parser.add_argument("--new", nargs="+", required=True, help="expected new registers, regular expressions")
+    parser.add_argument("--changed", nargs="+", required=True, help="expected changed registers, regular expressions")
     parser.add_argument("--out", required=True, help="Tcl patch")
     parser.add_argument("--report", required=True)
     parser.add_argument("--seed", type=int, default=11)
@@ -446,8 +446,9 @@ def main():
     new = sorted(reference_registers - start_registers)
     lost = sorted(name for name in start_registers - reference_registers)
 
-    def matches(names, prefixes):
-        return all(any(name.startswith(prefix) for prefix in prefixes) for name in names)
+    def matches(names, patterns):
+        return all(any(re.match(pattern, name) for pattern in patterns) for name in names) and \
+            all(any(re.match(pattern, name) for name in names) for pattern in patterns)
 
     sources = {}
     start_sim = Simulator(start, sources)
@@ -489,11 +490,11 @@ def main():
     for name in new:
         note(f"  {name}")
     note(f"changed registers: {len(changed)}")
-    if not new or not matches(new, options.new) or not all(any(n.startswith(p) for n in new) for p in options.new):
+    if not matches(new, options.new):
         fail(f"new registers {new} are not the expected {options.new}")
-    if not changed or not matches(changed, options.changed):
-        fail(f"changed registers {[c for c in changed if not any(c.startswith(p) for p in options.changed)][:8]} "
-             f"are outside the expected {options.changed}")
+    if not matches(changed, options.changed):
+        outside = [name for name in changed if not any(re.match(pattern, name) for pattern in options.changed)]
+        fail(f"changed registers {outside[:8] or changed[:8]} do not match the expected {options.changed}")
 
     # ----------------------------------------------------------------------
     # Rectification nets of the changed registers
