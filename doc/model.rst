@@ -110,6 +110,10 @@ permutation before use. The cases are listed in the following table.
        five symbol beats), PARAM (ITER = 0), PARAM (N = 28), CFG (start marker on a symbol beat,
        then beats of no burst), CFG (symbol beat after two configuration words), SHORT (end
        marker on configuration word 1), OK
+   * - padding
+     - PARAM (RATE 3, N = 45), OK (RATE 3, N = 44), PARAM (RATE 4, N = 38), OK (RATE 4, N = 40),
+       all with ITER 3, tags 90 to 93. Each PARAM length would end with three padding bits at a
+       phase without parity, and each OK burst is its nearest legal length, with two padding bits
    * - short
      - Eight bursts with N = 16, 24, 32, 40, 44, 48, 52, 64, mixed rates, ITER 1 or 2
 

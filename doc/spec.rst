@@ -1003,7 +1003,8 @@ up with the backward reads (section 3.2). This is checked in the ``workload`` an
 runs, the first pass of ``rates`` and the second pass of ``mixed``. In the ``latency`` run the
 latency of every decoded burst must lie within 16 cycles of the first burst's, because a burst
 closed before its first pass may start runs no pass and delays nothing. The runs, selected by
-``+test=NAME``, are listed in the following table.
+``+test=NAME``, are listed in the following table. ``+next_case=NAME`` plays a second case after
+the run's own, at the run's last pace.
 
 .. list-table::
    :header-rows: 1
@@ -1037,8 +1038,10 @@ closed before its first pass may start runs no pass and delays nothing. The runs
      - Context reuse, arrival order, A/B swaps and natural-order readout
    * - ``malformed``
      - Stray beats with every flag combination but the start marker, and bursts closed with
-       every error code, at one beat per cycle and then one per 1 to 12 cycles
-     - Status words, discarded beats, recovery after each error
+       every error code, at one beat per cycle and then one per 1 to 12 cycles, then the
+       ``padding`` case (``+next_case=padding``)
+     - Status words, discarded beats, recovery after each error, PARAM for a length that is
+       not a multiple of 4 (section 11.2)
    * - ``backpressure``
      - Short bursts at one beat per 1 to 12 cycles, ``dec_ready`` low for thousands of cycles
        and at random
@@ -1119,11 +1122,11 @@ checks only that the next burst opens with ``dec_sob``. A word lost in the first
 11.2 Equivalent Mutants
 -----------------------
 
-The sign-off's mutant check draws 30 mutants over all modules and 20 in control logic. Six of
-them survive every run, and none of them can change an output of the block. Each was also
-built into a copy of the RTL and run through all twelve bench runs, with every macro access,
-every east word, ``sym_ready`` and the detector's outputs traced in every cycle. The traces
-matched the unchanged design's except where the following table says.
+The sign-off's mutant check draws 30 mutants over all modules and 20 in control logic. The six
+in the following table pass every bench run, and none of them can change an output of the
+block. Each was also built into a copy of the RTL and run through all twelve bench runs, with
+every macro access, every east word, ``sym_ready`` and the detector's outputs traced in every
+cycle. The traces matched the unchanged design's except where the following table says.
 
 .. list-table::
    :header-rows: 1
@@ -1150,10 +1153,9 @@ matched the unchanged design's except where the following table says.
    * - 91, ``rtl/detector_cursor.v:192``, ``backward0_pad`` stuck at 0 in ``backward0_enters``
      - It acts only on a backward symbol whose two bits are both padding and whose padding
        position equals the last kept bit of the padding couple. That needs three padding
-       bits at a phase without parity (for example RATE 3 with N = 8k + 5) and the second
-       iteration or later. The extra XDD read then feeds only the padding bits, whose priors
-       are forced to 0, and the next symbol reads its own couple afresh. No present case has
-       such a burst, so the traces matched.
+       bits at a phase without parity, which no legal burst length gives (see below). If it
+       were reached, the extra XDD read would feed only the padding bits, whose priors are
+       forced to 0, and the next symbol would read its own couple afresh. The traces matched.
    * - 93, ``rtl/detector_cursor.v:159``, ``forward1_position == 2'd0`` stuck at 1 in
        ``forward1_starts``
      - The forward recursion then reads the XDD word of bit 1's couple for every symbol, not
@@ -1165,3 +1167,14 @@ matched the unchanged design's except where the following table says.
      - ``gap_count`` is written only in the GAP state and on entry to it, and it holds 0 from
        reset or 3 after a pass anywhere else. It is therefore 2 only in GAP. The detector's
        outputs matched in every cycle.
+
+Mutant 91 needs three padding bits at a phase without parity. RATE 3 gives them for N = 8k + 5,
+RATE 4 for N mod 24 = 2, 7, 14 or 19, and no other rate gives them. None of these lengths is a
+multiple of 4, so ingest closes such a burst with PARAM before any pass, and no decoded burst
+reaches the path. The ``padding`` case sends RATE 3 with N = 45 and RATE 4 with N = 38, both
+with ITER 3, and each is followed by its nearest legal length (N = 44 and 40, two padding bits,
+ITER 3). The ``malformed`` run plays it after its own case. It holds the length check that keeps
+the path out of reach. In a copy of the RTL without the multiple-of-4 test, that run failed on
+the N = 45 burst (status code LONG where PARAM was expected) and the other eleven runs passed.
+Mutant 91 still survives, because the sign-off's proofs reach their limits before they show
+that the length check excludes the path.

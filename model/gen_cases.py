@@ -50,6 +50,7 @@ SEEDS = {
     "rates": 0x51A2,
     "mixed": 0x51A3,
     "malformed": 0x51A4,
+    "padding": 0x51A6,
     "short": 0x51A5,
 }
 
@@ -301,12 +302,36 @@ def case_malformed():
     return case
 
 
+# Lengths that would end with three padding bits at a phase without parity.
+# None is a multiple of 4, so each burst must close with PARAM. Its nearest
+# legal length follows and decodes with two padding bits.
+PADDING = [
+    # rate, illegal N, P0..P3, legal N
+    (3, 45, (23, 22, 11, 33), 44),
+    (4, 38, (19, 19, 9, 29), 40),
+]
+
+
+def case_padding():
+    case = CaseBuilder("padding")
+    rng = case.rng
+    for b, (rate, n, parameters, legal) in enumerate(PADDING):
+        bad = make_config(n, rate, 3, PENALTY, 0x90 + 2 * b, *parameters)
+        assert "beats" not in bad
+        filler = [rng.getrandbits(32) for _ in range(beat_count(n, rate))]
+        index = case.index
+        case.raw_burst(config_beats(config_words(bad), index) + symbol_beats(filler, index))
+        case.good(legal, rate, 3, 0x91 + 2 * b)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "latency": case_latency,
     "rates": case_rates,
     "mixed": case_mixed,
     "malformed": case_malformed,
+    "padding": case_padding,
     "short": case_short,
 }
 

@@ -954,6 +954,25 @@ module situla_idd_tb;
     drain();
   endtask
 
+  // A second case after the run's own, where the run names one
+  task automatic run_next_case();
+    string next_case;
+    if (!$value$plusargs("next_case=%s", next_case))
+      return;
+    if (dynamic) begin
+      fail({"run ", test_name, " takes no second case"});
+      return;
+    end
+    case_name = next_case;
+    burst_line.delete();
+    burst_size.delete();
+    load_case();
+    expect_file();
+    west_rewind = 1'b1;
+    core_cycles(2);
+    drain();
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1038,6 +1057,7 @@ module situla_idd_tb;
       "fifo_full":             run_fifo_full();
       default:                 run_stream();
     endcase
+    run_next_case();
 
     if (switch_west_edge > 0)
       fail("the beat on offer in the first clk_core cycle after rst_sw_n rose was never taken");

@@ -91,8 +91,10 @@ Deviations kept in release 1.0, and what was not checked:
 - The cell count is about a third over the 31,000 estimate, within the 62,000 ceiling.
 - The schedule needs a rule that the plan does not state: a first detector pass waits until an
   older burst has completed three passes (doc/spec.rst).
-- Mutant 91 (a padding case of the detector's backward cursor) is equivalent by the reasoning
-  in `doc/spec.rst` 11.2, but no present case reaches its path.
+- Mutant 91 (a padding case of the detector's backward cursor) survives, because its path
+  needs a burst length that is not a multiple of 4, which ingest closes with PARAM. The
+  `padding` case, which the `malformed` run plays after its own, holds that length check
+  (`doc/spec.rst` 11.2).
 - Not checked: the DRC deck's density rules (the sign-off notes that it left them out), the
   insides of the kit's SRAM macros (black boxes to DRC and LVS), and antennas on the SRAM pins
   beyond what the SRAM LEFs state. Fast-corner figures on SRAM paths rest on the kit's
