@@ -1178,3 +1178,25 @@ the path out of reach. In a copy of the RTL without the multiple-of-4 test, that
 the N = 45 burst (status code LONG where PARAM was expected) and the other eleven runs passed.
 Mutant 91 still survives, because the sign-off's proofs reach their limits before they show
 that the length check excludes the path.
+
+Mutant 105 was counted a survivor in runs r07 and r09 and not in run r08, on the same RTL. The
+bench does not cause this. Its seeds are fixed (``+seed``, 1 by default, and the sign-off's
+simulator seed). Nine mutant checks of this RTL were run, unloaded, beside busy or memory-bound
+cores, confined to one or two cores, and with 8 jobs. In all of them every unmutated run and
+every mutant's deciding run printed the same lines apart from their times, the 53 verdicts were
+equal, and mutant 105 passed all twelve runs. The sign-off limits each mutant run by CPU time,
+10 to 18 s as derived from the unmutated runs, and no run used more than 2.8 s. Load stretches
+only the wall time, and a run of 8.1 s, over the bench's budget of 8 s, still passed.
+
+The verdict is decided after the bench. A mutant that passes every run is set aside and
+redrawn when a proof shows that it changes only idle RAM pins or unused reads. For mutant 105
+that proof used 8.1 s of CPU unloaded, and 9.9 and 10.4 s beside two and three memory-bound
+cores, against the sign-off's fixed limit of 16 s, which ``patience`` does not change. When it
+ends in time, mutant 105 is set aside and mutant 110 takes its place, and because the bench
+catches mutant 110, control logic reads 18 of 20 (90%). That happened in all nine checks and
+matches run r08. When it does not, mutant 105 stays a survivor and control logic reads 17 of 20
+(85%), as in runs r07 and r09. Run r09 ran the sign-off beside the release sign-off and the
+project's own checks, but a proof that missed its limit was not reproduced here. Both figures
+pass the bar of 14 of 20. Mutant 105 is equivalent, so no test can catch it, and the draw and
+the RTL stay as they are. No bench change answers it, so a control figure is quoted with the
+verdict of mutant 105.

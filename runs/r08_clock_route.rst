@@ -151,5 +151,6 @@ r08's (the GDS files differ, as the stream writer stamps its time). The sign-off
 ``runs/signoff.csv``; the release run beside it gave ``SIGNOFF PASS situla_idd: 31 passed; not
 applicable: frozen, levels, faults``, its record check comparing with run r07's figures. Its
 figures equal run r08's except the control mutants: 85% (17 of 20) against 90%, with mutant
-105 surviving in run r09, which the same draw caught in run r08; the cause was not traced.
+105 surviving in run r09, which the same draw did not count as a survivor in run r08. The
+specification traces the cause in section 11.2.
 The own checks all passed as in section 5.

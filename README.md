@@ -33,7 +33,10 @@ Run r09 rebuilt every database of the development run r08 equal by checksum, the
 database and the four views included (the GDS files differ only in their write time), so the
 figures below, taken from run r08, are run r09's too; the sign-off figures of the two runs
 agree except the control mutants, 85% (17 of 20) in run r09 against 90% in run r08, where
-mutant 105 survived in run r09 ("Run Record: r08, Clock-Route Stage in the Flow").
+mutant 105 survived in run r09 ("Run Record: r08, Clock-Route Stage in the Flow"). Mutant 105 is
+equivalent and passes every bench run, and its verdict comes from the sign-off's proof that
+sets it aside, which ended within its CPU limit in all nine later repeats (90%) and not in run
+r09 (`doc/spec.rst` 11.2).
 
 RTL freeze: the RTL is frozen at commit `b5ae10e`. Later RTL changes need a reason from a
 report, a review or a failing test. The outline that 52% utilization gives from the frozen
