@@ -17,10 +17,11 @@ once per carrier group. The block is a rectangle of 2,407.20 x 1,504.44 um with 
 cells flat. The outline was fixed at RTL freeze (commit b5ae10e). Its function, stream formats and
 reset behaviour are given in the Situla-IDD Interface Specification.
 
-The block is not signed off. The open items stand in the README and in the sign-off's list of
-open items. Figures in these notes carry the name of the run that measured them, as listed in the
-Situla-IDD Run Table. Runs r06 and r07 are full runs of the frozen RTL. Run r08 ran the flow with the clock-route
-stage from run r07's global route, and the views kept in ``views/`` come from its routed database.
+Release 1.0 is signed off with run r09, the clean closing run of commit 3283c2c. Figures in these
+notes carry the name of the run that measured them, as listed in the Situla-IDD Run Table. The
+views kept in ``views/`` come from the routed database of run r08, which run r09 rebuilt equal by
+checksum. Run r10 is a second rebuild of release 1.0 from the same flow and RTL, with every stage
+run again, and its LEF and three Liberty views are identical to the kept ones.
 
 2. Views
 ========
@@ -146,7 +147,7 @@ Every signal pin is a shape 0.20 um wide that reaches 1.0 um into the block from
 pins lie on the west, east and south edges in the order of ``flow/pin_order.cfg``, as the
 following table gives. A position is the centre of the pin along its edge, from the block's
 south-west corner, and an index i runs over the bus bits in order. The positions are those of
-the LEF of run r08, which equals run r07's.
+the LEF of run r10, which is identical to run r09's.
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +414,9 @@ cases in full.
 The block has full scan with the eight chains of the following table, stitched by placement.
 Chains 0 to 6 hold ``clk_core`` registers and chain 7 holds ``clk_sw`` registers, so no chain
 crosses a clock domain. The flow writes each chain's registers in shift order to
-``build/flow/scan_chains.txt``.
+``build/flow/scan_chains.txt``. The lengths are those of run r10's chain list, and each chain,
+traced from its ``scan_in`` to its ``scan_out`` through run r10's final database, holds the
+listed registers in the listed order, 5,231 in all, every scan register of the block.
 
 .. list-table::
    :header-rows: 1
@@ -426,15 +429,15 @@ crosses a clock domain. The flow writes each chain's registers in shift order to
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk_core``
-     - 737 (runs r06 and r07)
+     - 737 (run r10)
    * - 1 to 6
      - ``scan_in[i]``, ``scan_out[i]``
      - ``clk_core``
-     - 738 each (runs r06 and r07)
+     - 738 each (run r10)
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``clk_sw``
-     - 66 (runs r06 and r07)
+     - 66 (run r10)
 
 A shift holds ``scan_en`` and ``test_mode`` at 1 and both resets inactive at 1, and runs both
 clocks at 40 ns (25 MHz) on their own ports, ``clk_sw`` shifting chain 7 and ``clk_core`` the
@@ -450,9 +453,10 @@ shift constraints and netlist.
 
 The block has two supply nets, VDD and VSS, and the SRAMs' VDD!, VDDARRAY! and VSS! pins are
 joined to them inside the block. The supply pins are the block's vertical TopMetal1 straps, 8.0
-um wide, as the following table gives (LEF of run r08, equal to run r07's). Each strap runs from the core's south
-edge (y = 7.34 or 7.56 um) to y = 1,497.10 um, or to y = 1,200.40 um where the notch lies above
-it. No ring is drawn and TopMetal2 holds nothing of the block.
+um wide, as the following table gives (LEF of run r10, identical to run r09's). Each strap runs
+from the core's south edge (y = 7.34 or 7.56 um) to y = 1,497.10 um, or to y = 1,200.40 um where
+the notch lies above it. The VDD strap at x = 934.58 um ends at y = 1,496.88 um. No ring is drawn
+and TopMetal2 holds nothing of the block.
 
 .. list-table::
    :header-rows: 1
@@ -493,7 +497,7 @@ and reset routing. The centres lie at y = 0.84 + 1.68 k um from the block's sout
 k = 0 to 895, and every reserved track runs open over the full width of the block, from x = 0
 to x = 2,407.20 um. A chip wire on a reserved track must be 0.20 um wide, the Metal5 minimum,
 and centred on the track. The block's Metal5 shapes keep at least 0.22 um from such a wire
-(runs r06 and r07), and its 1.0 um Metal5 straps exactly the 0.24 um of the wide-metal rule, so
+(run r10), and its 1.0 um Metal5 straps exactly the 0.24 um of the wide-metal rule, so
 a wider chip wire breaks Metal5 spacing beside them.
 
 The notch spans x = 1,925.76 to 2,407.20 um and y = 1,202.04 to 1,504.44 um, 481.44 x 302.40

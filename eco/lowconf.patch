@@ -1,8 +1,7 @@
 diff --git a/model/decoder.py b/model/decoder.py
-index 20b0412..e6eaa93 100644
 --- a/model/decoder.py
 +++ b/model/decoder.py
-@@ -15,6 +15,10 @@ SWAPPED_SYMBOL = [0, 2, 1, 3]
+@@ -15,6 +15,10 @@
  # Widest signed value the 12-bit datapath must hold
  LIMIT_12BIT = 2047
  
@@ -13,7 +12,7 @@ index 20b0412..e6eaa93 100644
  
  def stored_metric(alpha):
      top = max(alpha)
-@@ -104,6 +108,13 @@ def step_inputs(dex_word, xdi_word, swap, parity_field, zero_prior):
+@@ -104,6 +108,13 @@
      return la, lb, ly, prior
  
  
@@ -27,7 +26,7 @@ index 20b0412..e6eaa93 100644
  def step_outputs(app, lapp_y, la, lb, ly, prior, statistics):
      scaled = [0, 0, 0, 0]
      for u in (1, 2, 3):
-@@ -130,7 +141,8 @@ def decoder_pass(dex, xdi, xdd, config, wraps, first_iteration, final_iteration,
+@@ -130,7 +141,8 @@
      the XDI image with the final C1 writes left out."""
      n = config["n"]
      permutation = interleaver(n, config["p0"], config["p1"], config["p2"], config["p3"])
@@ -37,7 +36,7 @@ index 20b0412..e6eaa93 100644
      if first_iteration:
          wraps[2] = [[0] * 8, [0] * 8]
          wraps[1] = [[0] * 8, [0] * 8]
-@@ -160,12 +172,17 @@ def decoder_pass(dex, xdi, xdd, config, wraps, first_iteration, final_iteration,
+@@ -160,12 +172,17 @@
                                                                     statistics)
          xdi[k] = pack_bytes(scaled[1:])
          if final_iteration:
@@ -57,10 +56,9 @@ index 20b0412..e6eaa93 100644
          assert statistics[key] <= LIMIT_12BIT, key
      return statistics
 diff --git a/model/dump_passes.py b/model/dump_passes.py
-index 8f76c7f..da0d39d 100644
 --- a/model/dump_passes.py
 +++ b/model/dump_passes.py
-@@ -86,9 +86,9 @@ def dump(beats_path, burst_index, directory, states):
+@@ -86,9 +86,9 @@
      sym = list(burst.symbols) + [0] * (DEPTH - len(burst.symbols))
      write_image(os.path.join(directory, "sym.hex"), sym, 8)
      write_config(os.path.join(directory, "config.txt"), config, states)
@@ -73,10 +71,9 @@ index 8f76c7f..da0d39d 100644
      print("burst %d: N %d, rate %s, ITER %d, %d passes, images in %s" % (
          burst_index, config["n"], RATE_NAMES[config["rate"]], config["iter"], total, directory))
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index fd9f96d..a8d973c 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -135,6 +135,10 @@ def case_workload():
+@@ -136,6 +136,10 @@
  LATENCY_GAP = 3300
  LATENCY_LEAD = 910
  
@@ -87,7 +84,7 @@ index fd9f96d..a8d973c 100644
  
  def case_latency():
      case = CaseBuilder("latency")
-@@ -145,7 +149,7 @@ def case_latency():
+@@ -146,7 +150,7 @@
      # The same alone again, then a burst closed by a configuration word on
      # symbol beat 383, one short of the three quarters at which its first pass
      # may start, so it runs no pass and delays nothing
@@ -96,7 +93,7 @@ index fd9f96d..a8d973c 100644
      case.stray([Beat(rng.getrandbits(32), burst=1) for _ in range(LATENCY_LEAD)])
      config = good_config(512, 0, 6, 0xB2)
      index = case.index
-@@ -317,7 +321,8 @@ CASES = {
+@@ -342,7 +346,8 @@
  
  def decode_job(job):
      symbols, config, states = job
@@ -106,7 +103,7 @@ index fd9f96d..a8d973c 100644
  
  
  def write_lines(path, lines):
-@@ -335,6 +340,10 @@ def generate(name, pool, directory):
+@@ -360,6 +365,10 @@
      good = [burst for burst in bursts if burst.code == CODE_OK]
      jobs = [(burst.symbols, burst.config, states) for states in (8, 4) for burst in good]
      results = pool.map(decode_job, jobs)
@@ -117,7 +114,7 @@ index fd9f96d..a8d973c 100644
      decoded = {8: dict(zip([b.index for b in good], results[:len(good)])),
                 4: dict(zip([b.index for b in good], results[len(good):]))}
  
-@@ -342,7 +351,8 @@ def generate(name, pool, directory):
+@@ -367,7 +376,8 @@
      for states, suffix in ((8, ".out.hex"), (4, ".ps4.out.hex")):
          lines = []
          for burst in bursts:
@@ -127,7 +124,7 @@ index fd9f96d..a8d973c 100644
          write_lines(os.path.join(directory, name + suffix), lines)
  
      # Summary
-@@ -358,6 +368,8 @@ def generate(name, pool, directory):
+@@ -383,6 +393,8 @@
              text += "  rate %s  beats %3d  channel errors %3d  bit errors %d (4 states: %d)" % (
                  RATE_NAMES[burst.config["rate"]], burst.config["beats"], raw, errors[0],
                  errors[1])
@@ -137,10 +134,9 @@ index fd9f96d..a8d973c 100644
  
  
 diff --git a/model/selftest.py b/model/selftest.py
-index ab53c7c..40cbd48 100644
 --- a/model/selftest.py
 +++ b/model/selftest.py
-@@ -196,10 +196,19 @@ for states in (8, 4):
+@@ -196,10 +196,19 @@
      bits_b = random_bits(rng, 512)
      coded, _, _ = turbo_encode(bits_a, bits_b, 0, permutation)
      words = transmit(coded, 40, 4.0, 0.01, rng, carrier=0.3)
@@ -161,7 +157,7 @@ index ab53c7c..40cbd48 100644
  
  
  # ------------------------------------------------------------------------------
-@@ -208,6 +217,8 @@ for states in (8, 4):
+@@ -208,6 +217,8 @@
  
  check("status word D1, ITER 1, OK, N 48 is D1100030",
        status_word(0xD1, 1, 0, 48) == 0xD1100030)
@@ -171,10 +167,9 @@ index ab53c7c..40cbd48 100644
  expected_codes = ["OK", "SHORT", "OPEN", "OK", "LONG", "CFG", "PARAM", "PARAM", "CFG", "CFG",
                    "SHORT", "OK"]
 diff --git a/model/stream.py b/model/stream.py
-index 5b87457..7a9472d 100644
 --- a/model/stream.py
 +++ b/model/stream.py
-@@ -46,8 +46,9 @@ def read_beats(path):
+@@ -46,8 +46,9 @@
      return beats
  
  
@@ -186,7 +181,7 @@ index 5b87457..7a9472d 100644
  
  
  # ------------------------------------------------------------------------------
-@@ -125,10 +126,12 @@ def parse_stream(beats):
+@@ -125,10 +126,12 @@
      return bursts
  
  
@@ -203,10 +198,9 @@ index 5b87457..7a9472d 100644
      for w, word in enumerate(data_words):
          lines.append((burst.index << 36) | ((1 if w == 0 else 0) << 32) | word)
 diff --git a/rtl/burst_ctrl.v b/rtl/burst_ctrl.v
-index 6d5a7bf..40dbf09 100644
 --- a/rtl/burst_ctrl.v
 +++ b/rtl/burst_ctrl.v
-@@ -59,6 +59,7 @@ module burst_ctrl (
+@@ -59,6 +59,7 @@
      output wire        dec_first_iter,
      output wire        dec_final_iter,
      input  wire        dec_busy,
@@ -214,7 +208,7 @@ index 6d5a7bf..40dbf09 100644
  
      // Status push
      output reg         sp_valid,
-@@ -278,6 +279,12 @@ module burst_ctrl (
+@@ -278,6 +279,12 @@
      assign push_taken = sp_valid & sp_ready;
      assign push_source = cur_slot[push_pick];
  
@@ -227,7 +221,7 @@ index 6d5a7bf..40dbf09 100644
      always @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
              sp_valid  <= 1'b0;
-@@ -288,7 +295,7 @@ module burst_ctrl (
+@@ -288,7 +295,7 @@
              if (push_go) begin
                  sp_valid  <= 1'b1;
                  sp_data   <= {slot_tag[push_source], slot_iter[push_source],
@@ -237,10 +231,9 @@ index 6d5a7bf..40dbf09 100644
                  push_slot <= push_source;
              end else if (push_taken) begin
 diff --git a/rtl/decoder.v b/rtl/decoder.v
-index baf0ba6..b6dc7e4 100644
 --- a/rtl/decoder.v
 +++ b/rtl/decoder.v
-@@ -43,7 +43,8 @@ module decoder (
+@@ -43,7 +43,8 @@
      output wire        ro_valid,
      output wire [31:0] ro_data,
      output wire        ro_sob,
@@ -250,7 +243,7 @@ index baf0ba6..b6dc7e4 100644
  );
  
      localparam [1:0] C2_FORWARD = 2'd0;
-@@ -295,6 +296,7 @@ module decoder (
+@@ -295,6 +296,7 @@
      wire [7:0]  bit_y;
      wire        hard_a;
      wire        hard_b;
@@ -258,7 +251,7 @@ index baf0ba6..b6dc7e4 100644
  
      decoder_app u_app (
          .clk              (clk),
-@@ -310,7 +312,8 @@ module decoder (
+@@ -310,7 +312,8 @@
          .bit_b            (bit_b),
          .bit_y            (bit_y),
          .hard_a           (hard_a),
@@ -268,7 +261,7 @@ index baf0ba6..b6dc7e4 100644
      );
  
      reg        write_enable;
-@@ -352,6 +355,14 @@ module decoder (
+@@ -352,6 +355,14 @@
          end
      end
  
@@ -284,10 +277,9 @@ index baf0ba6..b6dc7e4 100644
      // Readout and completion
      // ---------------------------------------------------------------------
 diff --git a/rtl/decoder_app.v b/rtl/decoder_app.v
-index 7dca653..6cef4e7 100644
 --- a/rtl/decoder_app.v
 +++ b/rtl/decoder_app.v
-@@ -22,7 +22,8 @@ module decoder_app (
+@@ -22,7 +22,8 @@
      output wire [7:0]  bit_b,
      output wire [7:0]  bit_y,
      output reg         hard_a,
@@ -297,7 +289,7 @@ index 7dca653..6cef4e7 100644
  );
  
      function automatic integer next_state;
-@@ -247,6 +248,14 @@ module decoder_app (
+@@ -247,6 +248,14 @@
      wire [11:0] lapp_a;
      wire [11:0] lapp_b;
  
@@ -312,7 +304,7 @@ index 7dca653..6cef4e7 100644
      decoder_max a_one_max (.first(posterior_2), .second(posterior_3), .larger(a_one));
      decoder_max a_zero_max (.first(posterior_0), .second(posterior_1), .larger(a_zero));
      decoder_max b_one_max (.first(posterior_1), .second(posterior_3), .larger(b_one));
-@@ -273,6 +282,7 @@ module decoder_app (
+@@ -273,6 +282,7 @@
          raw_3 <= posterior_3 - posterior_0 - widen(prior_sum_3);
          hard_a <= !lapp_a[11] && lapp_a != 12'd0;
          hard_b <= !lapp_b[11] && lapp_b != 12'd0;
@@ -321,10 +313,9 @@ index 7dca653..6cef4e7 100644
  
      // Stage 4: scaling by 3/4 and saturation
 diff --git a/rtl/situla_idd.v b/rtl/situla_idd.v
-index 6690f3c..9c08ec4 100644
 --- a/rtl/situla_idd.v
 +++ b/rtl/situla_idd.v
-@@ -171,6 +171,7 @@ module situla_idd #(
+@@ -171,6 +171,7 @@
      wire        dec_first_iter;
      wire        dec_final_iter;
      wire        dec_busy;
@@ -332,7 +323,7 @@ index 6690f3c..9c08ec4 100644
      wire        sp_valid;
      wire [31:0] sp_data;
      wire        sp_sob;
-@@ -224,6 +225,7 @@ module situla_idd #(
+@@ -224,6 +225,7 @@
          .dec_first_iter (dec_first_iter),
          .dec_final_iter (dec_final_iter),
          .dec_busy       (dec_busy),
@@ -340,7 +331,7 @@ index 6690f3c..9c08ec4 100644
          .sp_valid       (sp_valid),
          .sp_data        (sp_data),
          .sp_sob         (sp_sob),
-@@ -323,6 +325,7 @@ module situla_idd #(
+@@ -323,6 +325,7 @@
          .first_iter  (dec_first_iter),
          .final_iter  (dec_final_iter),
          .busy        (dec_busy),
@@ -349,7 +340,6 @@ index 6690f3c..9c08ec4 100644
          .dex_rd_addr (dec_dex_rd_addr),
          .dex_rd_data (dec_dex_rd_data),
 diff --git a/tb/situla_idd_tb.sv b/tb/situla_idd_tb.sv
-index abe57b1..a73fbf6 100644
 --- a/tb/situla_idd_tb.sv
 +++ b/tb/situla_idd_tb.sv
 @@ -10,6 +10,11 @@
@@ -364,7 +354,7 @@ index abe57b1..a73fbf6 100644
  module situla_idd_tb;
  
    // ==========================================================================
-@@ -91,7 +96,7 @@ module situla_idd_tb;
+@@ -91,7 +96,7 @@
  
    string   test_name;
    string   case_name;
@@ -373,7 +363,7 @@ index abe57b1..a73fbf6 100644
    realtime period_ns = 8.62;
    int      pace;
    int      second_pace = -1;
-@@ -132,6 +137,15 @@ module situla_idd_tb;
+@@ -132,6 +137,15 @@
    int          status_words   [RECORDS];
    longint      eob_cycle      [16];
  
@@ -389,7 +379,7 @@ index abe57b1..a73fbf6 100644
    // core reset
    bit          core_struck    = 1'b0;
    bit          abort_due      = 1'b0;
-@@ -313,6 +327,34 @@ module situla_idd_tb;
+@@ -313,6 +327,34 @@
      return line[31:0] == data && line[32] == sob && line[33] == status;
    endfunction
  
@@ -424,7 +414,7 @@ index abe57b1..a73fbf6 100644
    function automatic void complete(int record);
      completed++;
      status_cycle[completed] = core_cycle;
-@@ -328,17 +370,30 @@ module situla_idd_tb;
+@@ -328,17 +370,30 @@
    // until one burst ends. Status words carry distinct tags, so one remains.
    function automatic void after_switch_reset(logic [31:0] data, logic sob, logic status);
      int record;
@@ -456,7 +446,7 @@ index abe57b1..a73fbf6 100644
      if (switch_candidates == '0) begin
        fail($sformatf("after the switch reset, word %0d (%s) belongs to none of the %0d bursts that may come first",
                       switch_word, show(data, sob, status), switch_max_drop + 1));
-@@ -351,6 +406,7 @@ module situla_idd_tb;
+@@ -351,6 +406,7 @@
            fail($sformatf("switch reset dropped %0d bursts; the %0d complete in the FIFO must all be dropped", d, switch_min_drop));
          $display("switch reset dropped %0d queued bursts", d);
          record = expected[d];
@@ -464,7 +454,7 @@ index abe57b1..a73fbf6 100644
          repeat (d + 1) void'(expected.pop_front());
          complete(record);
          switch_open = 1'b0;
-@@ -380,6 +436,7 @@ module situla_idd_tb;
+@@ -380,6 +436,7 @@
      if ((core_struck || abort_due) && expected_word > 0 && status && !sob && data == ABORT_WORD) begin
        aborts++;
        $display("abort status word after %0d of %0d words of case burst %0d", expected_word, record_words[record], record_burst[record]);
@@ -472,7 +462,7 @@ index abe57b1..a73fbf6 100644
        void'(expected.pop_front());
        expected_word = 0;
        abort_due = 1'b0;
-@@ -389,6 +446,11 @@ module situla_idd_tb;
+@@ -389,6 +446,11 @@
      end
  
      line = out_lines[record_first[record] + expected_word];
@@ -484,7 +474,7 @@ index abe57b1..a73fbf6 100644
      if (!word_is(line, data, sob, status)) begin
        fail($sformatf("case burst %0d word %0d: got %s, expected %s%s", record_burst[record], expected_word,
                       show(data, sob, status), show(line[31:0], line[32], line[33]),
-@@ -1044,6 +1106,15 @@ module situla_idd_tb;
+@@ -1064,6 +1126,15 @@
      if (switch_sob_due)
        fail("no east word after rst_sw_n rose");
  

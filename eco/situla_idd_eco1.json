@@ -56,7 +56,7 @@
       "+test=latency",
       "+test=rates",
       "+test=mixed",
-      "+test=malformed",
+      "+test=malformed +next_case=padding",
       "+test=backpressure +seed=7",
       "+test=reset_core_load",
       "+test=reset_core_delivery",
