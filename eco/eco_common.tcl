@@ -277,6 +277,56 @@ proc legalize_new_cells {} {
     unlock_start_cells
 }
 
+# Diodes from antenna repair legalized alone: every routed cell is locked,
+# since a cell that moved would leave its wires behind
+proc legalize_diodes {routed} {
+    set status {}
+    foreach inst $routed {
+        dict set status $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    check_placement
+    dict for {inst value} $status {
+        $inst setPlacementStatus $value
+    }
+}
+
+# Placement-based repair of the new cells: every start cell and start net
+# is held, so that sizing and buffering reach only new cells and their nets
+proc repair_new_cells {} {
+    set block [ord::get_db_block]
+    set new_nets {}
+    set new_insts {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $::start_status [$inst getName]]} continue
+        if {[string match FILLER_* [$inst getName]]} continue
+        lappend new_insts [$inst getName]
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            dict set new_nets [[$iterm getNet] getName] 1
+        }
+    }
+    set_dont_touch [get_cells *]
+    set_dont_touch [get_nets *]
+    foreach name $new_insts {
+        unset_dont_touch [get_cells $name]
+    }
+    foreach name [dict keys $new_nets] {
+        unset_dont_touch [get_nets $name]
+    }
+    estimate_parasitics -placement
+    puts "before placement repair: [slack_line]"
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin 0.1 -skip_last_gasp
+    unset_dont_touch [get_cells *]
+    unset_dont_touch [get_nets *]
+    puts "after placement repair: [slack_line]"
+}
+
 # No start cell moved, resized or lost
 proc check_start_cells {} {
     set block [ord::get_db_block]
@@ -730,8 +780,9 @@ proc route_held_clock {name} {
     detailed_route {*}$route_options
     for {set round 1} {$round <= 3} {incr round} {
         if {[check_antennas] == 0} break
+        set routed [[ord::get_db_block] getInsts]
         repair_antennas -iterations 1
-        legalize_new_cells
+        legalize_diodes $routed
         detailed_route {*}$route_options
     }
     release_clock_wires $held

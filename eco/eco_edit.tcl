@@ -108,18 +108,23 @@ foreach {net_name new_name inverted} $eco_redriven {
 }
 
 # ==========================================================================
-# Initial places
+# Boundary taps
 # ==========================================================================
 
-# Each new cell starts at the mean place of the cells that it connects to,
-# found by repeated averaging, with every start cell fixed.
-initial_places $added
-lappend added {*}[split_fanout $added]
-
-# Boundary registers within the fanout limit
-# A register output that would pass eight loads feeds the new loads
-# through buffers, each on a net of the register's buffer tree with room.
-set buffer_index 0
+# The new loads of a start register reach it through tap buffers placed
+# beside it, eight loads to a tap, so that the start net gains one pin and
+# no wire. In the first trial the new loads hung on the start nets
+# directly, and the long wires to them slowed existing paths by up to
+# 1.8 ns. A tap goes on the register's net where it has room, else on a
+# net of its buffer tree with room, else it takes over the load with the
+# most setup slack.
+set start_status_all $start_status
+foreach name $eco_removed {
+    dict unset start_status $name
+    dict unset start_places $name
+}
+set tap_index 0
+set taps {}
 set moved_loads {}
 dict for {source loads} $boundary_loads {
     lassign $source source_inst source_pin
@@ -131,29 +136,49 @@ dict for {source loads} $boundary_loads {
     if {$net eq "NULL"} {
         error "eco: $source_inst/$source_pin is not connected"
     }
-    if {[net_fanout $net] + [llength $loads] <= $max_fanout} {
-        foreach iterm $loads {
-            $iterm connect $net
-        }
-        continue
-    }
     for {set first 0} {$first < [llength $loads]} {incr first $max_fanout} {
         set group [lrange $loads $first [expr {$first + $max_fanout - 1}]]
-        set buffer [new_instance eco1_fanout_buf_[incr buffer_index] sg13g2_buf_2]
-        lappend added $buffer
-        set output [odb::dbNet_create $block eco1_fanout_net_$buffer_index]
-        [$buffer findITerm X] connect $output
+        set tap [new_instance eco1_tap_[incr tap_index] sg13g2_buf_2]
+        lappend taps $tap
+        set output [odb::dbNet_create $block eco1_tap_net_$tap_index]
+        [$tap findITerm X] connect $output
         foreach iterm $group {
             $iterm connect $output
         }
-        place_at_mean $buffer [lmap iterm $group {$iterm getInst}]
-        set moved [attach_buffer $net $buffer]
+        place_at_mean $tap [list $inst]
+        set moved [attach_buffer $net $tap]
         if {$moved ne ""} {
             lappend moved_loads $moved
         }
     }
 }
-puts "fanout buffers: $buffer_index, start loads moved behind them: [llength $moved_loads] ([join $moved_loads {, }])"
+puts "tap buffers: $tap_index, start loads moved behind them: [llength $moved_loads] ([join $moved_loads {, }])"
+
+# Taps legalized beside their registers and then held there, the other
+# new cells at the mean place of the cells that they connect to, found by
+# repeated averaging
+initial_places $added
+apply_padding
+legalize_new_cells
+foreach tap $taps {
+    $tap setPlacementStatus LOCKED
+}
+
+# ==========================================================================
+# Placement of the new cells
+# ==========================================================================
+
+# The global placer spreads the new cells from their averaged places into
+# free sites with every start cell and tap locked. Legalizing the averaged
+# places alone moved cells by 80 um on average, out of their order, and
+# gave new paths of up to 38 ns.
+initial_places $added
+lock_start_cells
+global_placement -skip_initial_place -density 0.70 -pad_left 1 -pad_right 1
+unlock_start_cells
+lappend added {*}[split_fanout $added]
+legalize_new_cells
+lappend added {*}$taps
 
 # ==========================================================================
 # Clock, reset, tie and scan enable
@@ -241,19 +266,12 @@ puts "added cells: [llength $added]"
 # Placement
 # ==========================================================================
 
-# Start cells are locked, so that only the new cells move into free sites.
-# The cells removed from the write-data cone leave the list first.
-foreach name $eco_removed {
-    dict unset start_status $name
-    dict unset start_places $name
-}
-set initial {}
-foreach inst $added {
-    dict set initial [$inst getName] [$inst getLocation]
-}
-apply_padding
+# Ties and buffers of the hookups join the new cells; start cells stay
+# locked, and a placement-based repair sizes and buffers the new cells
+# alone before routing.
 legalize_new_cells
-puts "placement: [displacement_line $added $initial]"
+repair_new_cells
+legalize_new_cells
 
 # ==========================================================================
 # Routing of the changed nets

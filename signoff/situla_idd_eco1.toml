@@ -135,8 +135,13 @@ built     = "$build/views/situla_idd_fast_1p32V_m40C.lib"
 [frozen]
 start  = "$start/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill is removed before the new cells are placed and inserted again after them"
+except = ["FILLER_*",
+          "_70988_", "_70989_", "_70992_", "_70993_", "_70996_", "_70997_",
+          "_71000_", "_71001_", "_71004_", "_71005_", "_71008_", "_71009_",
+          "place26091", "place26092", "place26093", "place26094", "place26095", "place26096"]
+reason = """fill is removed before the new cells are placed and inserted again after them; \
+the two gates and the buffer of each of status bits 15 to 10 that drove the FIFO write data \
+low outside a status word are removed, since their nets take the status word's multiplexer"""
 
 # --------------------------------------------------------------------------
 # ECO targets
