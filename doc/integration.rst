@@ -418,26 +418,34 @@ crosses a clock domain. The flow writes each chain's registers in shift order to
 traced from its ``scan_in`` to its ``scan_out`` through run r10's final database, holds the
 listed registers in the listed order, 5,231 in all, every scan register of the block.
 
+Release 1.1 adds 13 scan registers by its ECO, which shares them over chains 0 to 6 so that
+the longest chain grows least, and writes its own chain list, ``build/eco1/scan_chains.txt``,
+5,244 registers in all. The lengths of both releases are given in the following table.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 20 44
+   :widths: 14 22 16 24 24
 
    * - Chain
      - Pins
      - Clock
-     - Length
+     - Length, release 1.0
+     - Length, release 1.1
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk_core``
      - 737 (run r10)
+     - 738 (run r11)
    * - 1 to 6
      - ``scan_in[i]``, ``scan_out[i]``
      - ``clk_core``
      - 738 each (run r10)
+     - 740 each (run r11)
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``clk_sw``
      - 66 (run r10)
+     - 66 (run r11)
 
 A shift holds ``scan_en`` and ``test_mode`` at 1 and both resets inactive at 1, and runs both
 clocks at 40 ns (25 MHz) on their own ports, ``clk_sw`` shifting chain 7 and ``clk_core`` the

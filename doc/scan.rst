@@ -82,6 +82,15 @@ through buffers to a clock port or to one of the engines' clock gates.
      - 0
      - 0
 
+Release 1.1 adds 13 scan registers by its ECO (``eco/eco_edit.tcl``), the six status bits
+``sp_data[15:10]`` on ``clk_core``, and ``low_count[5:0]`` and ``low_margin`` behind
+``u_cg_dec``. The ECO shares them over chains 0 to 6 so that the longest chain grows least,
+pairing each register with the nearest chain that is still below that length. Each goes after
+the nearest register of its chain whose successor does not sample that register, so no
+synchronizer pair is split and no chain ends on a new register. The ECO writes the new list to
+``build/eco1/scan_chains.txt``. Its lengths are 738 for chain 0, 740 for chains 1 to 6 and 66
+for chain 7, 5,244 registers in all (run r11).
+
 2. Shift Mode
 =============
 
