@@ -392,6 +392,53 @@ proc nearest_net_with_room {inst mates pin} {
     return $best
 }
 
+# Leaf clock net for a new register: of all leaves behind the clock gate
+# or port of its mates, the one whose driver is nearest, with two or more
+# sinks to spare and no other new register. In the first trial five status
+# registers went on one leaf within the fanout limit, and its typical slew
+# rose to 158 ps against the limit of 150 ps.
+proc leaf_for_register {inst mates} {
+    set block [ord::get_db_block]
+    set mate_inst [find_inst [lindex $mates 0]]
+    if {$mate_inst eq "NULL"} {
+        error "eco: register [lindex $mates 0] not found"
+    }
+    set root [clock_gate_root [[$mate_inst findITerm CLK] getNet]]
+    if {![info exists ::leaves_of($root)]} {
+        set leaves {}
+        foreach other [$block getInsts] {
+            set clock [$other findITerm CLK]
+            if {$clock eq "NULL" || [$other findITerm GCLK] ne "NULL"} continue
+            set net [$clock getNet]
+            if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
+            if {[clock_gate_root $net] eq $root} {
+                dict set leaves [$net getName] $net
+            }
+        }
+        set ::leaves_of($root) [dict values $leaves]
+    }
+    lassign [inst_centre $inst] x y
+    set best NULL
+    set best_distance 0
+    foreach net $::leaves_of($root) {
+        if {[net_fanout $net] > $::max_fanout - 2} continue
+        if {[info exists ::used_leaves([$net getName])]} continue
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} continue
+        lassign [inst_centre $driver] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best ne "NULL"} {
+        set ::used_leaves([$best getName]) 1
+        puts "clock: [$inst getName] [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um from its leaf driver, [llength $::leaves_of($root)] leaves behind $root"
+    }
+    return $best
+}
+
 # A net for a new register's reset or scan enable pin: a mate's net with
 # room, else a net of an earlier ECO buffer for that pin, else a new buffer
 # on the nearest mate's net

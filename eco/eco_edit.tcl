@@ -195,7 +195,7 @@ foreach {name master pins} $eco_new_registers {
         set mates [lrange $source 1 end]
         switch -- [lindex $source 0] {
             clock {
-                set leaf [nearest_net_with_room $inst $mates CLK]
+                set leaf [leaf_for_register $inst $mates]
                 if {$leaf eq "NULL"} {
                     error "eco: no leaf clock net of [llength $mates] registers has room for $name"
                 }

@@ -129,19 +129,18 @@ built     = "$build/views/situla_idd_fast_1p32V_m40C.lib"
 
 # The ECO starts from the routed release 1.0 database and keeps its ports,
 # pin shapes and order, outline and placement. Fill is taken out for the
-# new cells and put back after them. The write-data gates of status bits
-# 15 to 10, which drove those bits low outside a status word, are removed
-# (eco/eco_netlist.py lists them in its report).
+# new cells and put back after them, which the comparison does not count.
+# The write-data cells of status bits 15 to 10, which drove those bits low
+# outside a status word, are removed (eco/eco_netlist.py lists them).
 [frozen]
 start  = "$start/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*",
-          "_70988_", "_70989_", "_70992_", "_70993_", "_70996_", "_70997_",
+except = ["_70988_", "_70989_", "_70992_", "_70993_", "_70996_", "_70997_",
           "_71000_", "_71001_", "_71004_", "_71005_", "_71008_", "_71009_",
           "place26091", "place26092", "place26093", "place26094", "place26095", "place26096"]
-reason = """fill is removed before the new cells are placed and inserted again after them; \
-the two gates and the buffer of each of status bits 15 to 10 that drove the FIFO write data \
-low outside a status word are removed, since their nets take the status word's multiplexer"""
+reason = """the two gates and the buffer of each of status bits 15 to 10 that drove the FIFO \
+write data low outside a status word are removed, since their nets take the status word's \
+multiplexer"""
 
 # --------------------------------------------------------------------------
 # ECO targets
@@ -152,6 +151,11 @@ low outside a status word are removed, since their nets take the status word's m
 [[goal]]
 figure = "cells_added"
 max    = 1322
+
+# The write-data cells of status bits 15 to 10 alone
+[[goal]]
+figure = "cells_removed"
+max    = 18
 
 [[goal]]
 figure = "cells_moved"
