@@ -218,7 +218,7 @@ signoff: views
 	  echo "own checks: exit $$own"; exit $$own; } > $(OWN_CHECKS_LOG) 2>&1 & own_pid=$$!; \
 	$(if $(SIGNOFF_RELEASE),signoff run signoff/situla_idd.toml -D build=$(B) -j $(SIGNOFF_JOBS) --out $(B)/signoff_release --release > $(B)/logs/signoff_release.log 2>&1 & release_pid=$$!;) \
 	signoff run signoff/situla_idd.toml -D build=$(B) -j $(SIGNOFF_JOBS) --out $(B)/signoff $(if $(SIGNOFF_RECORD),--record) > $(B)/logs/signoff.log 2>&1 & base_pid=$$!; \
-	$(MAKE) --no-print-directory eco_views ROUTE_THREADS=$(SIGNOFF_JOBS) > $(B)/logs/eco1_stages.log 2>&1 || { failed=1; echo "ECO stages failed:"; tail -20 $(B)/logs/eco1_stages.log; }; \
+	$(MAKE) --no-print-directory eco_views > $(B)/logs/eco1_stages.log 2>&1 || { failed=1; echo "ECO stages failed:"; tail -20 $(B)/logs/eco1_stages.log; }; \
 	wait $$base_pid || failed=1; \
 	wait $$own_pid || failed=1; \
 	$(if $(SIGNOFF_RELEASE),wait $$release_pid || failed=1;) \
