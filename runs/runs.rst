@@ -112,10 +112,29 @@ sign-off's own. Area is the standard-cell area after the stage.
      - 0
      - 0
      - 810,473
+   * - r10
+     - 03faf98 (flow and RTL of 3283c2c), rebuilt from an empty folder as the ECO's start
+     - release 1.0 to views, which equal r09's; sign-off 30 passed, lock failed (work tree before the ECO's locked limits)
+     - +0.252
+     - 0.000
+     - +0.067
+     - 0
+     - 0
+     - 810,470
+   * - r11
+     - 601cfc2 to 64e37b0, ECO level on r10's final database
+     - ECO to views, sign-off 28 passed, failed clocks (158.1 ps), frozen and rebuilt; own checks pass
+     - +0.236
+     - 0.000
+     - +0.067
+     - 0
+     - 0
+     - 818,540
 
 The records are "Run Record: r01 to r03, Placement", "Run Record: r04, Clock Trees and Global
 Route", "Run Record: r04, Routed Repair and Full Sign-Off", "Run Record: r05, Global-Route
 Repair Crash", "Run Record: r06, Full Run at RTL Freeze", "Run Record: r07, Full Run at the Sign-Off's RC",
-"Run Record: r07, Clock-Layer Attempts", "Run Record: r08, Clock-Route Stage in the Flow" and
+"Run Record: r07, Clock-Layer Attempts", "Run Record: r08, Clock-Route Stage in the Flow",
+"Run Record: r10 and r11, Release 1.0 Rebuilt and the ECO" and
 "Run Record: PHASE_STATES Trial",
 all in this folder.

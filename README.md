@@ -47,6 +47,54 @@ on the die area.
 The block is one flat level, so the sign-off's own timing is its flat timing, and no separate
 flat-timing script is needed.
 
+## Release 1.1
+
+Release 1.1 adds LOWCONF to bits [15:10] of the status word: for a decoded burst, the number
+of couples whose decision margin in the final half-iteration is below 16, saturating at 63
+(`doc/spec.rst` 2.7, `doc/interface.rst`). Every other port figure is as in release 1.0, and
+the bench measures the same throughput and latency (12,536 and 23,929 cycles). The change is
+a functional ECO on release 1.0's routed database, which the chip's floorplan already holds:
+
+- The RTL, model and bench changes are one patch, `eco/lowconf.patch`, that `eco/eco.mk`
+  applies to a copy of the release 1.0 sources in `build/eco1/src`. The locked RTL in `rtl/`
+  stays at release 1.0, and the patched bench checks LOWCONF in every status word of every run
+  against the model.
+- The copy is synthesized by the 1.0 synthesis script. `eco/eco_netlist.py` compares that
+  netlist with release 1.0's routed netlist by simulation, finds exactly the 13 new registers
+  and the 96 FIFO entry bits whose write data changes, and writes the cell patch: the cones of
+  the new registers copied from register outputs, and a new driver for the write-data net of
+  each of bits 15 to 10.
+- `eco/eco_edit.tcl` edits `build/flow/final.odb` by query: it removes the 18 write-data cells,
+  adds the new cells, puts tap buffers beside the start registers, places the new cells in
+  free sites with every start cell locked, hangs each new register on a clock leaf of its own
+  behind the same clock gate or port as its RTL register, stitches the new registers into
+  chains 0 to 6 (lengths 738, 740 six times and 66) and routes the changed nets with the
+  non-leaf clock nets held. `eco/eco_repair.tcl` repairs the new cells alone on the extracted
+  timing, and the 1.0 scripts write the fill, GDS and views into `build/eco1`.
+- `signoff/situla_idd_eco1.toml` signs the level off against the locked limits of release
+  1.0, with a `[frozen]` table that keeps the start database's ports, pins, pin order, outline
+  and placement, and goals on the cells that the ECO adds, removes and moves.
+
+The ECO's own targets against run r11 are given below. The cell cap is twice the 661 cells of
+the new and changed cones in the patched synthesis.
+
+| Item | Target | Run r11 |
+|---|---|---|
+| Cells added | 1,322 at most | 842 |
+| Cells removed | 18 at most (the write-data cells) | 18 |
+| Start cells moved or resized | 0 | 0, 0 |
+| Nets rerouted | none given | 1,255 |
+| LEF against release 1.0 | equal pins, size, notch and open tracks | byte for byte equal |
+| Setup at slow, func | 0 or better | +0.236 ns |
+| Hold at slow / fast | 0 or better | +0.207 / +0.067 ns |
+
+Status of release 1.1: run r11, the development run, passed 28 sign-off checks and every own
+check of the ECO level, and failed three, each since mended in the scripts: the clock slew at
+the typical corner (158.1 ps against 150 ps, five new registers on one leaf), a frozen
+exception that matched nothing, and the views, which were not yet committed ("Run Record:
+r10 and r11, Release 1.0 Rebuilt and the ECO"). Release 1.1 is not signed off until one clean
+`make signoff` gives SIGNOFF PASS for both levels.
+
 ## Targets and results
 
 The table gives each target against the measured result, from run r08, equal to run r09 (see Status), unless the row says
@@ -115,20 +163,25 @@ The test command, which CI runs, is:
     make ci
 
 It runs the sign-off checks of the sources (lock, design, bench, mutants, coverage), the
-four-state reset check, the flow through detailed placement, the floorplan and scan check,
+lock, design and bench checks of the release 1.1 sources, the four-state reset check, the flow through detailed placement, the floorplan and scan check,
 the scan shift simulation and the early sign-off of the placed database.
 
-`make signoff` builds the block from a clean checkout to GDS and the hand-off views, and then
-runs the full sign-off and the project's own checks on the result: the routed payload rules
+`make signoff` builds both levels from a clean checkout, release 1.0 to GDS and the hand-off
+views and then the release 1.1 ECO on its final database (`make eco_views`, into
+`build/eco1`), and runs the full sign-off of each level (`signoff/situla_idd.toml`,
+`signoff/situla_idd_eco1.toml`) and the project's own checks on each result (`make
+eco_checks` for the ECO level): the routed payload rules
 (`make check_routed`), the planted faults that each of those rules must catch
 (`make check_routed_faults`), the clock report on the extracted tree (`make clock_report`), the
 read-back checks of the hand-off views and their planted faults (`make check_views`,
 `make check_views_faults`), the scan shift simulation of the final netlist and the four-state
-reset check. `make views_copy` copies the built LEF and Liberty into `views/`, and
-`make layout_picture` draws the picture above. It takes about
-four and a half hours with 8 threads; the own checks run beside the sign-off,
-`SIGNOFF_RECORD=1` also writes `runs/signoff.csv`, and `SIGNOFF_RELEASE=1` runs the sign-off
-with the release bars beside it (into `build/flow/signoff_release`).
+reset check. `make views_copy` and `make eco_views_copy` copy the built LEF and Liberty into
+`views/` and `views/eco1/`, and `make layout_picture` draws the picture above. In run r10,
+release 1.0 took 70 minutes to its views with 8 threads and its sign-off 28 minutes with 6
+jobs; in run r11 the ECO stages took about 30 minutes. The own checks run beside the sign-off
+of their level, and the 1.0 sign-off beside the ECO stages. `SIGNOFF_RECORD=1` also writes
+`runs/signoff.csv`, and `SIGNOFF_RELEASE=1` runs each level's sign-off with the release bars
+beside it (into `build/flow/signoff_release` and `build/eco1/signoff_release`).
 
 Other targets: `make place`, `make cts`, `make route_global`, `make route_clock`, `make route_detail`, `make eco`,
 `make final` (GDS), `make views` (LEF, Liberty, SPEF, netlist and SDC in `build/flow/views/`),
@@ -148,6 +201,8 @@ Other targets: `make place`, `make cts`, `make route_global`, `make route_clock`
 | `constraints/` | SDC by mode |
 | `flow/` | Flow scripts by stage, `flow/config.mk` for settings |
 | `scripts/` | The project's own checks |
-| `signoff/` | Sign-off configuration, the specification's limits and the open items |
+| `eco/` | Release 1.1: the source patch, the ECO scripts and the ECO level's design description |
+| `views/` | Committed hand-off views, release 1.1's in `views/eco1/` |
+| `signoff/` | Sign-off configurations of both levels and the specification's limits |
 | `doc/` | Specification, interface, integration notes, back end, power grid, scan, review record |
 | `runs/` | Run table, run records, layout picture and `signoff.csv` |
