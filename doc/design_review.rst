@@ -172,8 +172,9 @@ is settled as the following table shows.
 
 The release 1.1 change, the LOWCONF count made as a functional ECO on the routed release 1.0
 database (Situla-IDD Specification, section 2.7), was reviewed against the released RTL and
-flow. The review found the four faults listed in the following table. The cover column states
-the plan for the ECO level.
+flow. The review found the four faults listed in the following table. The cover column names
+the test or run, with its result in the ECO level's development run r11 ("Run Record: r10 and
+r11, Release 1.0 Rebuilt and the ECO").
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +196,8 @@ the plan for the ECO level.
        are listed under the sign-off's frozen exceptions with their reason and counted in the
        cell target.
      - Patched bench, LOWCONF of every status word compared against the model in every run;
-       equivalence of the ECO netlist against the synthesis of the patched RTL
+       equivalence of the ECO netlist against the synthesis of the patched RTL. Both passed in
+       run r11, with the 18 removed cells under the frozen exceptions.
    * - E2
      - The flow's clock tracing passes through clock gates, so a leaf behind ``u_cg_det``
        counts as ``clk_core``. Status flops hung there get no edge at ``push_go`` in the
@@ -206,7 +208,8 @@ the plan for the ECO level.
        the gate's output. The status bits go on ungated ``clk_core`` leaves, ``low_margin``
        and ``low_count`` on ``u_cg_dec`` leaves.
      - ``test=latency`` LOWCONF check, whose second lone burst carries LOWCONF 6; equivalence
-       of register clocks; routed clock report
+       of register clocks; routed clock report. All passed in run r11, and the edit traced the
+       status bits to ``clk_core`` leaves and the other new registers to ``u_cg_dec`` leaves.
    * - E3
      - LappA and LappB are combinational nets that do not survive synthesis, so the cone is
        copied from the posterior registers. Four 12-bit maxima (about 140 cells), two
@@ -215,7 +218,8 @@ the plan for the ECO level.
      - Medium
      - The patch is synthesized first, its new and changed cones are counted with their
        buffers, and the cap is set at twice that count.
-     - The ECO's own goal on cells added, against the counted cones
+     - The ECO's own goal on cells added, 1,322 at most against the 661 cells counted by
+       ``eco/eco_netlist.py``. Run r11 added 842, taps and repair buffers included.
    * - E4
      - The 13 new scan flops make 5,244 registers against 5,231 in the chain list, so the scan
        shift simulation stops on the mismatch. The integration notes still give chains of 737
@@ -224,5 +228,8 @@ the plan for the ECO level.
      - The ECO writes a new chain list, spreads the new flops over chains 0 to 6 and skips
        synchronizer pairs. Release 1.1 restates the chain lengths in the integration notes and
        the scan document.
-     - Scan shift simulation of the ECO netlist; sign-off crossings; floorplan and scan check
-       on the ECO database
+     - Scan shift simulation of the ECO netlist and sign-off crossings, both passed in run r11
+       with chains of 738, 740 (six) and 66. The floorplan and scan check
+       (``scripts/check_floorplan.tcl``), run by hand on run r11's final database, passed once
+       its chain trace followed the hold delay cells of the routed repairs, without which it
+       failed on release 1.0's final database too.

@@ -50,13 +50,14 @@ proc is_tie {inst} {
     return [expr {[$master findMTerm L_HI] ne "NULL" || [$master findMTerm L_LO] ne "NULL"}]
 }
 
-# Nets that a net reaches through buffers, the net itself included
+# Nets that a net reaches through buffers and hold delay cells, the net
+# itself included
 proc buffered_nets {net} {
     set reached [list $net]
     for {set index 0} {$index < [llength $reached]} {incr index} {
         foreach iterm [[lindex $reached $index] getITerms] {
             set master [[$iterm getInst] getMaster]
-            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [$master getName]]} {
+            if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf_\d+|dlygate4sd\d_1)$} [$master getName]]} {
                 set output [[[$iterm getInst] findITerm X] getNet]
                 if {$output ne "NULL" && $output ni $reached} {
                     lappend reached $output
