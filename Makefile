@@ -37,7 +37,9 @@ all: views
 
 # A stage reruns when the checksum of what it reads changes: its scripts,
 # its input files, its settings and the tool's version. Touching a file
-# alone reruns nothing.
+# alone reruns nothing. Each make writes its checksum to a file of its own
+# process number first, since the sign-off target runs two makes at once
+# over the same stamps.
 YOSYS_VERSION    = $(shell yosys -V)
 OPENROAD_VERSION = $(shell openroad -version)
 KLAYOUT_VERSION  = $(shell klayout -b -v)
@@ -46,8 +48,9 @@ KLAYOUT_VERSION  = $(shell klayout -b -v)
 define stamp
 $(B)/stamps/$(1).sum: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2) </dev/null; echo '$$(foreach v,$(3),$$(v)=$$($$(v)))'; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; \
+	{ sha256sum $(2) </dev/null; echo '$$(foreach v,$(3),$$(v)=$$($$(v)))'; } | sha256sum > $$$$new; \
+	if cmp -s $$$$new $$@; then rm -f $$$$new; else mv $$$$new $$@; fi
 endef
 
 # run NAME, COMMAND: logs, run time and peak memory, one summary line
