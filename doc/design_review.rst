@@ -173,8 +173,8 @@ is settled as the following table shows.
 The release 1.1 change, the LOWCONF count made as a functional ECO on the routed release 1.0
 database (Situla-IDD Specification, section 2.7), was reviewed against the released RTL and
 flow. The review found the four faults listed in the following table. The cover column names
-the test or run, with its result in the ECO level's development run r11 ("Run Record: r10 and
-r11, Release 1.0 Rebuilt and the ECO").
+the test or run, with its result in the ECO level's development run r11 ("Run Record: r10 to
+r12, Release 1.0 Rebuilt and the ECO").
 
 .. list-table::
    :header-rows: 1

@@ -4,9 +4,9 @@
    Release 1.0 rebuilt, and the first runs of the LOWCONF ECO
    ==========================================================================
 
-===========================================================
-Run Record: r10 and r11, Release 1.0 Rebuilt and the ECO
-===========================================================
+========================================================
+Run Record: r10 to r12, Release 1.0 Rebuilt and the ECO
+========================================================
 
 1. Run r10, Release 1.0 Rebuilt
 ===============================
@@ -159,3 +159,71 @@ check of the patched RTL. Each new register's clock was traced at the edit: the 
 The sign-off's ``--record`` wrote the ECO level's rows of ``runs/signoff.csv`` from this run.
 The layout picture of its database is ``runs/r11_eco1_layout.png``. Run r11's database is not
 the release: its clock hookup was changed after it.
+
+3. Run r12, Clean Run of Both Levels
+====================================
+
+Run r12 is ``make signoff THREADS=8 SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1`` in a fresh clone of
+commit 922e287 with an empty build folder, from 19:48 to 21:57. Release 1.0's stages gave
+databases with the summary lines of run r10 and their views equal to the committed ones. The
+sign-off results are:
+
+.. code-block:: text
+
+   SIGNOFF PASS situla_idd: 30 passed; not applicable: frozen, levels, faults, record
+   SIGNOFF PASS situla_idd: 31 passed; not applicable: frozen, levels, faults        (release)
+   SIGNOFF PASS situla_idd_eco1: 31 passed; not applicable: levels, faults, record
+   SIGNOFF PASS situla_idd_eco1: 32 passed; not applicable: levels, faults           (release)
+
+Every own check of the ECO level passed (routed rules, 6 of 6 routed faults, clock report, view
+read-backs, 7 of 7 view faults, scan shift through chains of 738, 740 six times and 66, and the
+four-state check of the patched RTL). Of release 1.0's own checks, all passed but the first,
+``make check_routed``, which did not run: it recomputed the content stamps while the ECO stages'
+make did the same, and the two moved one temporary stamp file (``mv: cannot stat
+'build/flow/stamps/3_scan.sum.new'``). The target therefore ended with exit status 2. Run by
+hand on the same database afterwards, the check passed (``all checks passed on
+build/flow/final.odb (55904 routed nets)``), and each make now writes its stamps through a file
+of its own (commit 9dbdffe). The ECO figures against release 1.0 are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0 (r12)
+     - Release 1.1 (r12)
+   * - Setup at slow, func
+     - +0.252 ns (``metric[16]``)
+     - +0.222 ns (``posterior_3[1]`` to ``low_margin``)
+   * - Hold at slow / fast, func
+     - +0.204 / +0.067 ns
+     - +0.207 / +0.067 ns
+   * - Recovery at slow
+     - +3.05 ns
+     - +1.07 ns
+   * - Clock slew at typical (limit 150 ps)
+     - 149.2 ps
+     - 149.2 ps, the same pin
+   * - Cells placed / cell area
+     - 55,644 / 810,470 um2
+     - 56,470 / 818,528 um2
+   * - Wire length
+     - 2,693,000 um
+     - 2,741,931 um
+   * - Power, workload, typical
+     - 89.71 mW
+     - 90.17 mW
+   * - IR drop VDD / VSS
+     - 0.30% / 0.35%
+     - 0.30% / 0.35%
+   * - Cells added, removed, resized, moved
+     - none
+     - 842, 18, 0, 0
+   * - Nets rerouted
+     - none
+     - 1,262
+
+Each new register's clock leaf was at most 214 um from its driver, the status bits on
+``clk_core`` leaves and the other seven behind ``u_cg_dec``. The committed views of
+``views/eco1/``, from run r11, passed the ``rebuilt`` check against run r12's. ``runs/signoff.csv``
+holds run r12's record of both levels.

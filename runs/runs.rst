@@ -130,11 +130,20 @@ sign-off's own. Area is the standard-cell area after the stage.
      - 0
      - 0
      - 818,540
+   * - r12
+     - 922e287, clean run of both levels
+     - both levels SIGNOFF PASS with the release bars; own checks pass (1.0's routed rule check run by hand after a stamp race)
+     - +0.222
+     - 0.000
+     - +0.067
+     - 0
+     - 0
+     - 818,528
 
 The records are "Run Record: r01 to r03, Placement", "Run Record: r04, Clock Trees and Global
 Route", "Run Record: r04, Routed Repair and Full Sign-Off", "Run Record: r05, Global-Route
 Repair Crash", "Run Record: r06, Full Run at RTL Freeze", "Run Record: r07, Full Run at the Sign-Off's RC",
 "Run Record: r07, Clock-Layer Attempts", "Run Record: r08, Clock-Route Stage in the Flow",
-"Run Record: r10 and r11, Release 1.0 Rebuilt and the ECO" and
+"Run Record: r10 to r12, Release 1.0 Rebuilt and the ECO" and
 "Run Record: PHASE_STATES Trial",
 all in this folder.
