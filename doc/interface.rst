@@ -261,8 +261,8 @@ gives.
      - Y2 sent for
    * - 0
      - 1/2
-     - every k
-     - every k
+     - k >= 1
+     - k >= 1
    * - 1
      - 2/3
      - k mod 2 = 0
@@ -281,8 +281,9 @@ gives.
      - k mod 6 = 3
 
 C1 and C2 are the numbers of Y1 and Y2 parities sent over the burst. The burst holds
-T = 2N + C1 + C2 coded bits and BEATS = ceil(T / 4) symbol beats. The following table gives
-BEATS for some lengths.
+T = 2N + C1 + C2 coded bits, which follow the reference symbol of section 4.4, and
+BEATS = ceil((T + 2) / 4) symbol beats. Rate 1/2 sends no parity of couple 0, so that a burst of
+512 couples fills exactly 512 beats. The following table gives BEATS for some lengths.
 
 .. list-table::
    :header-rows: 1
@@ -299,25 +300,25 @@ BEATS for some lengths.
      - 256
      - 512
    * - 1
-     - 36
-     - 48
-     - 192
-     - 384
+     - 37
+     - 49
+     - 193
+     - 385
    * - 2
-     - 32
-     - 43
-     - 171
+     - 33
+     - 44
+     - 172
      - 342
    * - 3
-     - 30
-     - 40
-     - 160
-     - 320
+     - 31
+     - 41
+     - 161
+     - 321
    * - 4
-     - 28
+     - 29
      - 38
      - 150
-     - 299
+     - 300
 
 4.4 Code and Coded-Bit Order
 ----------------------------
@@ -346,17 +347,19 @@ example, N = 48, P0 = 11 and P1 to P3 = 24, 0, 24 give pi(0) to pi(3) = 1, 12, 2
 
 Y1 of couple k is the first encoder's parity at step k, with the couples in natural order. Y2
 of couple k is the second encoder's parity at the step j for which pi(j) = k. The coded bits are
-sent couple by couple, for k = 0 to N - 1, as A, B, then Y1 if sent, then Y2 if sent. Zero
-bits follow up to 4 x BEATS bits. Coded bits 2n and 2n + 1 form symbol n, as b0 and b1, and
-symbols 2m and 2m + 1 form beat m.
+sent couple by couple, for k = 0 to N - 1, as A, B, then Y1 if sent, then Y2 if sent. The phase
+before symbol 0 is unknown (section 4.5), so symbol 0 is the phase reference and carries the two
+bits 0 and 0. Coded bits 2n and 2n + 1 form symbol
+n + 1, as b0 and b1, and zero bits follow up to 4 x BEATS bits. Symbols 2m and 2m + 1 form
+beat m.
 
 4.5 Symbol Mapping
 ------------------
 
 The source maps the two bits of a symbol to a phase step d by the Gray code (b0, b1) = (0, 0),
 (0, 1), (1, 1), (1, 0) for d = 0, 1, 2, 3. It sends phase phi(n) = phi(n - 1) + d x pi / 2, where
-the phase before the first symbol is unknown to the block. The padding symbols are modulated
-like data symbols. The block tracks a slow random walk of the carrier phase.
+the phase before symbol 0 is unknown to the block. The reference and padding symbols are
+modulated like data symbols. The block tracks a slow random walk of the carrier phase.
 
 5. East Port
 ============

@@ -139,12 +139,14 @@ the range lo to hi.
    emax     = max over all offsets o of e(o)
    en(o)    = max(e(o) - emax, -63)
 
-The priors are 0 in the first iteration and for padding bits. b0(d) and b1(d) are the bits of
-the Gray map of the interface specification, section 4.5. For P = 8 an even offset o has only
+The priors are 0 in the first iteration and for the bits of the reference symbol and the
+padding. b0(d) and b1(d) are the bits of the Gray map of the interface specification,
+section 4.5. For P = 8 an even offset o has only
 delta = 0 and d = o / 2, while an odd offset has d = (o - 1) / 2 with delta = +1 and
 d = ((o + 1) / 2) mod 4 with delta = -1. For P = 4 each offset has three (d, delta) pairs.
 
-A burst has S = 2 x BEATS symbols n = 0 to S - 1, padding included. The recursions are::
+A burst has S = 2 x BEATS symbols n = 0 to S - 1, the reference symbol 0 and the padding
+included. The recursions are::
 
    alpha(-1, s)    = 0
    alpha(n, s')    = corr_n(s') + max over s of [alpha(n-1, s) + en_n(s' - s)]
@@ -169,7 +171,8 @@ The output of symbol n follows from alpha(n-1) and beta(n)::
 alpha and beta are normalized by subtracting their state 0 before the output, so every value
 fits a 12-bit signed integer and no modulo compare is needed there. Lext0 and Lext1 go into the
 DEX fields of the symbol's two coded bits (A, B, Y1 or Y2 of their couple). Extrinsics of
-padding bits are dropped, and every punctured field of a DEX word is written as 0.
+the reference and padding bits are dropped, and every punctured field of a DEX word is written
+as 0.
 
 The forward recursion runs over beats m = 0 to BEATS - 1, symbol 2m then 2m + 1, one symbol per
 cycle. Before beat m it writes FMD[m] = alphan(2m-1), where alphan(s) = alpha(s) - alpha(0),

@@ -6,7 +6,11 @@
 RATE_NAMES = ["1/2", "2/3", "3/4", "4/5", "6/7"]
 
 # Kept parity per rate code as (period, Y1 phase, Y2 phase), None for every couple
+# but couple 0
 PUNCTURE = [None, (2, 0, 1), (3, 0, 1), (4, 0, 2), (6, 0, 3)]
+
+# Symbol 0 is the phase reference and carries two zero bits ahead of the coded bits
+REFERENCE_BITS = 2
 
 FIELD_A = 0
 FIELD_B = 1
@@ -86,7 +90,7 @@ def is_permutation(table):
 def kept_parity(rate, k):
     pattern = PUNCTURE[rate]
     if pattern is None:
-        return True, True
+        return k != 0, k != 0
     period, y1_phase, y2_phase = pattern
     return k % period == y1_phase, k % period == y2_phase
 
@@ -113,7 +117,7 @@ def parity_counts(n, rate):
 
 def beat_count(n, rate):
     c1, c2 = parity_counts(n, rate)
-    total = 2 * n + c1 + c2
+    total = REFERENCE_BITS + 2 * n + c1 + c2
     return (total + 3) // 4
 
 
@@ -131,8 +135,8 @@ def config_valid(n, rate, iterations, p0, p1, p2, p3):
 # Turbo encoder
 # ------------------------------------------------------------------------------
 
-def turbo_encode(bits_a, bits_b, rate, permutation):
-    """Coded bit stream padded to 4*BEATS bits, plus both circulation states"""
+def turbo_fields(bits_a, bits_b, permutation):
+    """A, B, Y1 and Y2 of every couple, plus both circulation states"""
     n = len(bits_a)
     natural = list(zip(bits_a, bits_b))
     start1, y1 = encode_circular(natural)
@@ -149,8 +153,14 @@ def turbo_encode(bits_a, bits_b, rate, permutation):
     y2_slot = [0] * n
     for j in range(n):
         y2_slot[permutation[j]] = y2[j]
+    return [bits_a, bits_b, y1, y2_slot], start1, start2
 
-    field_bits = [bits_a, bits_b, y1, y2_slot]
-    coded = [field_bits[field][k] for k, field in bit_map(n, rate)]
+
+def turbo_encode(bits_a, bits_b, rate, permutation):
+    """Line bits (reference, coded bits, padding to 4*BEATS), plus both circulation states"""
+    n = len(bits_a)
+    field_bits, start1, start2 = turbo_fields(bits_a, bits_b, permutation)
+    coded = [0] * REFERENCE_BITS
+    coded += [field_bits[field][k] for k, field in bit_map(n, rate)]
     coded += [0] * (4 * beat_count(n, rate) - len(coded))
     return coded, start1, start2

@@ -3,7 +3,7 @@
 # Phase-trellis max-log APP detector, bit-exact
 # ------------------------------------------------------------------------------
 
-from coding import FIELD_Y2, bit_map
+from coding import FIELD_Y2, REFERENCE_BITS, bit_map
 
 CORRELATION = {
     8: ([16, 11, 0, -11, -16, -11, 0, 11], [0, 11, 16, 11, 0, -11, -16, -11]),
@@ -89,13 +89,14 @@ def detector_pass(sym_words, xdd, config, states, first_iteration, dex, fmd):
     symbols = 2 * beats
     positions = bit_map(n, config["rate"])
 
-    # Priors per coded bit
+    # Priors per line bit, 0 for the reference and the padding
     priors = []
     for t in range(2 * symbols):
-        if first_iteration or t >= len(positions):
+        coded = t - REFERENCE_BITS
+        if first_iteration or coded < 0 or coded >= len(positions):
             priors.append(0)
         else:
-            k, field = positions[t]
+            k, field = positions[coded]
             priors.append(clamp(to_signed8(xdd[k] >> (8 * field)), -63, 63))
 
     # Per-symbol inputs
@@ -145,7 +146,7 @@ def detector_pass(sym_words, xdd, config, states, first_iteration, dex, fmd):
     # DEX words, punctured fields zero
     fields = [[0, 0, 0, 0] for _ in range(n)]
     for t, (k, field) in enumerate(positions):
-        fields[k][field] = extrinsic[t]
+        fields[k][field] = extrinsic[t + REFERENCE_BITS]
     for k in range(n):
         dex[k] = sum((fields[k][f] & 0xFF) << (8 * f) for f in range(FIELD_Y2 + 1))
     return {"alpha_spread": spread}

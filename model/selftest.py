@@ -15,8 +15,8 @@ import sys
 import tempfile
 
 from channel import transmit
-from coding import (NEXT_STATE, bit_map, circulation_state, interleaver, is_permutation,
-                    run_encoder, turbo_encode)
+from coding import (NEXT_STATE, REFERENCE_BITS, bit_map, circulation_state, interleaver,
+                    is_permutation, run_encoder, turbo_encode)
 from decoder import branch_metrics, decoder_pass, half_iteration
 from detector import clamp, correlations, detector_pass, edge_metrics, to_signed8
 import gen_cases
@@ -87,14 +87,14 @@ fmd = [0] * DEPTH
 detector_pass(words + [0] * (DEPTH - len(words)), [0] * DEPTH, config, 8, True, dex, fmd)
 positions = bit_map(64, 0)
 wrong = 0
-for t, (k, field) in enumerate(positions[2:]):
+for t, (k, field) in enumerate(positions):
     value = to_signed8(dex[k] >> (8 * field))
-    wrong += (value > 0) != bool(coded[t + 2])
+    wrong += (value > 0) != bool(coded[t + REFERENCE_BITS])
 check("noiseless detector extrinsic signs match the coded bits", wrong == 0)
 
 dex = [0] * DEPTH
 for t, (k, field) in enumerate(positions):
-    dex[k] |= ((40 if coded[t] else -40) & 0xFF) << (8 * field)
+    dex[k] |= ((40 if coded[t + REFERENCE_BITS] else -40) & 0xFF) << (8 * field)
 xdd = [0] * DEPTH
 wraps = {2: None, 1: None}
 decoder_pass(dex, [0] * DEPTH, xdd, config, wraps, True, True, [0] * DEPTH)
@@ -140,17 +140,22 @@ matches = True
 for states in (4, 8):
     for trial in range(3):
         samples = [(rng.randrange(-128, 128), rng.randrange(-128, 128)) for _ in range(4)]
-        priors = [rng.randrange(-63, 64) for _ in range(8)]
+        fields = [rng.randrange(-63, 64) for _ in range(8)]
         sym_words = [(samples[0][0] & 0xFF) | ((samples[0][1] & 0xFF) << 8)
                      | ((samples[1][0] & 0xFF) << 16) | ((samples[1][1] & 0xFF) << 24),
                      (samples[2][0] & 0xFF) | ((samples[2][1] & 0xFF) << 8)
                      | ((samples[3][0] & 0xFF) << 16) | ((samples[3][1] & 0xFF) << 24)]
-        xdd = [sum((priors[4 * k + f] & 0xFF) << (8 * f) for f in range(4)) for k in range(2)]
+        xdd = [sum((fields[4 * k + f] & 0xFF) << (8 * f) for f in range(4)) for k in range(2)]
         config = {"n": 2, "beats": 2, "pen": rng.randrange(0, 64), "rate": 0}
         dex = [0, 0]
         detector_pass(sym_words, xdd, config, states, False, dex, [0, 0])
-        model = [to_signed8(dex[k] >> (8 * f)) for k in range(2) for f in range(4)]
-        matches &= model == detector_by_paths(samples, priors, config["pen"], states)
+
+        # Line bits: the reference symbol, then the six coded bits of two couples
+        positions = bit_map(2, 0)
+        priors = [0] * REFERENCE_BITS + [fields[4 * k + f] for k, f in positions]
+        reference = detector_by_paths(samples, priors, config["pen"], states)
+        model = [to_signed8(dex[k] >> (8 * f)) for k, f in positions]
+        matches &= model == reference[REFERENCE_BITS:]
 check("detector extrinsics equal path enumeration (4 and 8 states)", matches)
 
 

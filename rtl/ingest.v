@@ -136,11 +136,11 @@ module ingest (
     // Burst length in beats
     // ----------------------------------------------------------------------
 
-    // BEATS = ceil((2N + C1 + C2) / 4) reduces per rate to N, 3N/4,
-    // ceil(2N/3), ceil(5N/8) and ceil(7N/12). With q = N/4 the two thirds
-    // are taken as floor(x/3) = (683x) >> 11, exact for x < 2048. The
-    // dividend x is registered with word 0 to keep the multiplier in a cycle
-    // of its own.
+    // BEATS = ceil((2 + 2N + C1 + C2) / 4), the reference symbol's two bits
+    // included, reduces per rate to N, 3N/4 + 1, floor((8q + 4) / 3),
+    // floor((5q + 2) / 2) and floor((7q + 4) / 3) with q = N/4. The thirds are taken
+    // as floor(x/3) = (683x) >> 11, exact for x < 2048. The dividend x is
+    // registered with word 0 to keep the multiplier in a cycle of its own.
     wire [7:0]  head_quarter;
     wire [10:0] dividend_next;
     reg  [10:0] dividend;
@@ -150,16 +150,16 @@ module ingest (
 
     assign head_quarter = head_data[9:2];
     assign dividend_next = (head_data[18:16] == 3'd2)
-                         ? {head_quarter, 3'b010}
-                         : {head_quarter, 3'b000} - {3'b000, head_quarter} + 11'd2;
+                         ? {head_quarter, 3'b100}
+                         : {head_quarter, 3'b000} - {3'b000, head_quarter} + 11'd4;
     assign third_product = dividend * 11'd683;
     assign quarter = cfg_n[9:2];
 
     always @(*) begin
         case (cfg_rate)
             3'd0:    beats_next = cfg_n;
-            3'd1:    beats_next = cfg_n - {2'b00, quarter};
-            3'd3:    beats_next = ({2'b00, quarter} + {quarter, 2'b00} + 10'd1) >> 1;
+            3'd1:    beats_next = cfg_n - {2'b00, quarter} + 10'd1;
+            3'd3:    beats_next = ({2'b00, quarter} + {quarter, 2'b00} + 10'd2) >> 1;
             default: beats_next = third_product[20:11];
         endcase
     end

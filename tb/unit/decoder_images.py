@@ -18,7 +18,7 @@ import sys
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..")
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from coding import interleaver, is_permutation, turbo_encode  # noqa: E402
+from coding import interleaver, is_permutation, turbo_fields  # noqa: E402
 from decoder import decoder_pass  # noqa: E402
 from dump_passes import write_image, write_wraps  # noqa: E402
 from receiver import DEPTH, readout  # noqa: E402
@@ -47,12 +47,12 @@ def codeword_image(n, parameters, rng):
     """Rate 1/2 codeword as DEX words, +100 for a one and -100 for a zero"""
     bits_a = [rng.randrange(2) for _ in range(n)]
     bits_b = [rng.randrange(2) for _ in range(n)]
-    coded, _, _ = turbo_encode(bits_a, bits_b, 0, interleaver(n, *parameters))
+    fields, _, _ = turbo_fields(bits_a, bits_b, interleaver(n, *parameters))
     words = []
     for k in range(n):
         word = 0
         for field in range(4):
-            word |= (100 if coded[4 * k + field] else 156) << (8 * field)
+            word |= (100 if fields[field][k] else 156) << (8 * field)
         words.append(word)
     return words + [0] * (DEPTH - n)
 
