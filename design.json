@@ -53,7 +53,7 @@
       "+test=workload",
       "+test=fast",
       "+test=latency",
-      "+test=rates",
+      "+test=rates +next_case=clean",
       "+test=mixed",
       "+test=malformed +next_case=padding",
       "+test=backpressure +seed=7",

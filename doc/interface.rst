@@ -238,6 +238,8 @@ ignored.
      - P3, interleaver parameter
      - Less than N
 
+PEN 0 makes a phase step free, so the decoded bits are not assured.
+
 The fields are checked when word 2 arrives, and any value out of range closes the burst with
 code PARAM. N must not be a multiple of 7, because the circular code then has no unique
 circulation state. P0 to P3 must also make the interleaver of section 4.4 a permutation of 0 to
@@ -661,8 +663,10 @@ A low on ``rst_core_n`` alone has the following effects.
   synchronizer, up to 4 ``clk_sw`` cycles after ``rst_core_n`` falls, and words that it takes
   from the FIFO before then leave as usual. If a burst is then in delivery, that is, its first
   beat has been presented on the east port and its status word has not, the east port completes
-  the transfer of the beat that it presents and then presents the abort status word. Nothing
-  else of that burst, and no burst that was waiting in the FIFO, follows.
+  the transfer of the beat that it presents and then presents the abort status word, by the
+  sixth ``clk_sw`` edge after ``rst_core_n`` falls, or from the edge that takes the presented
+  beat, whichever is later. Nothing else of that burst, and no burst that was waiting in the
+  FIFO, follows.
 * The east port itself is not reset. After the release it resumes with ``dec_sob`` = 1 on the
   next burst.
 
@@ -683,6 +687,9 @@ A low on ``rst_sw_n`` alone has the following effects.
   the rest of its words and its status word, which frees its context and passes the output turn
   to the next burst. Bursts whose readout has not started when the core side sees the reset are
   kept and delivered after the release.
+* At the ports the bursts lost, if any, are consecutive in arrival order and begin with the
+  first burst not wholly delivered. A burst whose last symbol beat is taken after ``rst_sw_n``
+  falls is delivered, and so is every burst after the last one lost.
 * Ingest, the detector and the decoder run on. The west port goes on taking beats as far as the
   schedule allows.
 * After the release the east port resumes with ``dec_sob`` = 1 on the next burst.
@@ -718,13 +725,15 @@ defines them.
      - Definition
      - Limit
    * - Cycles per burst
-     - Ten bursts of N = 512, RATE 0 and ITER 6 at one beat per 8 cycles, with ``dec_ready``
-       held at 1. The figure is (t8 - t2) / 6, where tn is the cycle in which the status word of
-       burst n is transferred.
+     - Ten bursts of N = 512, RATE 0 and ITER 6 at one beat per 8 cycles, each beat offered 8
+       cycles after the previous one was taken, with ``dec_ready`` held at 1. The figure is
+       (t8 - t2) / 6, where tn is the cycle in which the status word of burst n, counted from 1
+       in arrival order, is transferred.
      - 13,500 at most
    * - Latency
-     - One burst of N = 512, RATE 0 and ITER 6 at one beat per 8 cycles. The figure runs from the
-       transfer of its last symbol beat to the transfer of its status word.
+     - One burst of N = 512, RATE 0 and ITER 6 at one beat per 8 cycles, each beat offered 8
+       cycles after the previous one was taken. The figure runs from the transfer of its last
+       symbol beat to the transfer of its status word.
      - 25,600 at most
 
 Port timing, drivers and loads are given in the Situla-IDD Integration Notes, section 6.

@@ -1209,9 +1209,11 @@ the run's own, at the run's last pace.
        closing codes CFG, OPEN and SHORT
    * - ``rates``
      - Rate codes 0 to 4, then eleven low-SNR bursts (0 to 3 dB) with PEN 0 to 63, ITER 1 to 15
-       and padding bits, at one beat per 8 cycles and then one per cycle
+       and padding bits, at one beat per 8 cycles and then one per cycle, then the ``clean``
+       case (``+next_case=clean``) of noiseless bursts of every rate at levels up to full scale
      - Puncturing, coded-bit order and padding of every rate, detector and decoder metrics over
-       the penalty and iteration ranges
+       the penalty and iteration ranges. In the ``clean`` case the generator asserts that every
+       burst decodes to the bits sent, couple 0 included.
    * - ``mixed``
      - Mixed lengths and iteration counts, N = 48 with pi(0) = 1, at one beat per cycle and then
        one per 8 cycles
