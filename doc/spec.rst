@@ -132,17 +132,21 @@ the range lo to hi.
    P = 4:  C = [16, 0, -16, 0]
            S = [0, 16, 0, -16]
 
-   corr(s)  = clamp((I * C[s] + Q * S[s]) >> 5, -31, 31)
+   raw(s)   = (I * C[s] + Q * S[s]) >> 5
+   corr(s)  = max(raw(s) - max over all states t of raw(t), -62)
    Lp0, Lp1 = clamp(XDD field of bit b0 or b1, -63, 63)
    prior(d) = b0(d) * Lp0 + b1(d) * Lp1
    e(o)     = max over (d, delta) with (K * d + delta) mod P = o of [prior(d) - PEN * |delta|]
    emax     = max over all offsets o of e(o)
    en(o)    = max(e(o) - emax, -63)
 
-The priors are 0 in the first iteration and for padding bits. b0(d) and b1(d) are the bits of
-the Gray map of the interface specification, section 4.5. For P = 8 an even offset o has only
-delta = 0 and d = o / 2, while an odd offset has d = (o - 1) / 2 with delta = +1 and
-d = ((o + 1) / 2) mod 4 with delta = -1. For P = 4 each offset has three (d, delta) pairs.
+corr(s) lies in -62 to 0 and is 0 for the best state. The subtracted value is the same for every
+state, so it changes no output, and samples at any level up to full scale keep the aligned state
+ahead of its neighbours. The priors are 0 in the first iteration and for padding bits. b0(d) and
+b1(d) are the bits of the Gray map of the interface specification, section 4.5. For P = 8 an
+even offset o has only delta = 0 and d = o / 2, while an odd offset has d = (o - 1) / 2 with
+delta = +1 and d = ((o + 1) / 2) mod 4 with delta = -1. For P = 4 each offset has three (d,
+delta) pairs.
 
 A burst has S = 2 x BEATS symbols n = 0 to S - 1, padding included. The recursions are::
 
@@ -152,9 +156,12 @@ A burst has S = 2 x BEATS symbols n = 0 to S - 1, padding included. The recursio
    beta(n-1, s)    = max over s' of [beta(n, s') + corr_n(s') + en_n(s' - s)]
 
 State indices are taken mod P. Only differences of metrics matter, so the recursions run in
-9-bit modulo arithmetic and compare on the sign of the 9-bit difference. The spread of alpha is
-at most 125 and that of beta at most 63, so every compared pair differs by less than 189. The
-correlation term, common to all predecessors of s', is added after the compare.
+9-bit modulo arithmetic and compare on the sign of the 9-bit difference. Because en lies in -63
+to 0, each maximum lies within 63 of the largest term that it takes. alpha adds corr, which lies
+in -62 to 0, after its maximum, so it spreads over at most 125. beta adds corr inside its
+maximum and spreads over at most 63. A compared term is alpha, or beta plus corr, with one en
+added, so every compared pair differs by less than 189. The correlation term, common to all
+predecessors of s', is added after the compare.
 
 The output of symbol n follows from alpha(n-1) and beta(n)::
 
@@ -1425,21 +1432,22 @@ following table gives, with the values that the model writes for PHASE_STATES 8.
      - 0 in all ten bursts. Both contexts are in flight, so final passes run while the other
        context loads or runs the detector.
    * - ``latency``
-     - 0 for B0 and 6 for B1, each a lone burst. 0 for the four bursts closed with an error.
+     - 0 for B0 and 63 for B1, each a lone burst. 0 for the four bursts closed with an error.
    * - ``rates``
-     - 0 to 63 at both paces. Bursts CA, CB, CC and CD saturate at 63.
+     - 0 to 63 at both paces. Bursts CA, CB and CD saturate at 63.
    * - ``mixed``
-     - 0, 3, 16 (N = 16, every couple) and 9
+     - 0, 3, 16 (N = 16, every couple) and 31
    * - ``malformed``
-     - 0, 42 and 24 for the decoded bursts, 0 for the nine bursts closed with an error
+     - 0, 41 and 25 for the decoded bursts, 0 for the nine bursts closed with an error
    * - ``backpressure``, ``reset_core_load``, ``reset_switch_load``, ``fifo_full``
-     - 0 to 35 (the short case), with each reset alone while bursts load and decode
+     - 0 to 34 (the short case), with each reset alone while bursts load and decode
    * - ``reset_core_delivery``, ``reset_switch_delivery``
      - The values of the mixed case, and 0 in the abort status word after the core reset
 
 Couples whose smaller magnitude is exactly 16 occur in the cases with that difference at -16
-and at +16. A window that admits -16, admits +16 or stops at 15 changes the LOWCONF of 8 to 13
-decoded bursts in the model, so the edges of the margin test are exercised on both sides.
+and at +16. A window that admits -16, admits +16 or stops at 15 changes the LOWCONF of 6 to 11
+of the 47 decoded bursts in the model, so the edges of the margin test are exercised on both
+sides.
 
 12. Changes after the RTL Freeze
 ================================
@@ -1472,4 +1480,14 @@ here with its reason.
      - Power. The baseline run r13 measured 89.839 mW on the workload against at most 81.0 mW,
        with 30.9 mW in registers that clock in every cycle, and predicted 17 mW from gating the
        groups that load in a minority of cycles ("Run Record: r13, Release 2.0 Baseline").
+   * - After 2.0
+     - The correlation of section 2.2 in ``detector_branch`` is raw(s) less the largest raw
+       value, floored at -62, in place of raw(s) clamped to -31 to 31. The products and the
+       choice of the best state move into the unit's first stage in place of its sample
+       register, and ``correlation`` carries corr + 62 in the same 6 bits. The model carries
+       the same change and writes the test cases again.
+     - Samples near full scale decoded wrongly at PHASE_STATES 8. From an amplitude of about
+       62 the aligned state clamped at 31, and from about 90 its two neighbours did too, so
+       the detector could no longer tell the carrier phase from its neighbours. A noiseless
+       burst at amplitude 127 lost about half its bits.
 

@@ -25,8 +25,11 @@ def to_signed8(value):
 
 
 def correlations(i, q, states):
+    """Correlation per state, relative to the best state and floored at -62"""
     cosine, sine = CORRELATION[states]
-    return [clamp((i * cosine[s] + q * sine[s]) >> 5, -31, 31) for s in range(states)]
+    raw = [(i * cosine[s] + q * sine[s]) >> 5 for s in range(states)]
+    top = max(raw)
+    return [max(r - top, -62) for r in raw]
 
 
 def edge_metrics(prior0, prior1, penalty, states):

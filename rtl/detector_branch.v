@@ -83,16 +83,65 @@ module detector_branch #(
 
     // Gray map d = 0, 1, 2, 3 carries bits (0,0), (0,1), (1,1), (1,0)
     reg [7:0] cost [0:3];
-    reg [7:0] sample_i_delay;
-    reg [7:0] sample_q_delay;
 
     always @(posedge clk) begin
-        cost[0]        <= {1'b0, prior0_positive} + {1'b0, prior1_positive};
-        cost[1]        <= {1'b0, prior0_positive} + {1'b0, prior1_negative};
-        cost[2]        <= {1'b0, prior0_negative} + {1'b0, prior1_negative};
-        cost[3]        <= {1'b0, prior0_negative} + {1'b0, prior1_positive};
-        sample_i_delay <= sample_i;
-        sample_q_delay <= sample_q;
+        cost[0] <= {1'b0, prior0_positive} + {1'b0, prior1_positive};
+        cost[1] <= {1'b0, prior0_positive} + {1'b0, prior1_negative};
+        cost[2] <= {1'b0, prior0_negative} + {1'b0, prior1_negative};
+        cost[3] <= {1'b0, prior0_negative} + {1'b0, prior1_positive};
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 1: correlation per state, (I*C + Q*S) >> 5, and the best state
+    // ------------------------------------------------------------------------
+
+    wire [P*9-1:0] scaled;
+    wire [P*P-1:0] beats;
+    wire [P-1:0]   best_state;
+
+    genvar s;
+    genvar t;
+    generate
+        for (s = 0; s < P; s = s + 1) begin : g_state
+            localparam signed [13:0] COS = reference_cos(P, s);
+            localparam signed [13:0] SIN = reference_sin(P, s);
+
+            wire signed [13:0] product;
+
+            assign product          = $signed(sample_i) * COS + $signed(sample_q) * SIN;
+            assign scaled[s*9 +: 9] = product[13:5];
+        end
+
+        // State s beats state t on a larger value, or on a tie when s < t,
+        // so exactly one state beats all others
+        for (s = 0; s < P; s = s + 1) begin : g_row
+            for (t = 0; t < P; t = t + 1) begin : g_column
+                if (t > s) begin : g_compare
+                    detector_compare #(
+                        .WIDTH   (9),
+                        .MODULAR (0)
+                    ) u_compare (
+                        .a      (scaled[s*9 +: 9]),
+                        .b      (scaled[t*9 +: 9]),
+                        .a_wins (beats[s*P+t])
+                    );
+                end else if (t < s) begin : g_mirror
+                    assign beats[s*P+t] = ~beats[t*P+s];
+                end else begin : g_self
+                    assign beats[s*P+t] = 1'b1;
+                end
+            end
+
+            assign best_state[s] = &beats[s*P +: P];
+        end
+    endgenerate
+
+    reg [P*9-1:0] scaled_delay;
+    reg [P-1:0]   best_delay;
+
+    always @(posedge clk) begin
+        scaled_delay <= scaled;
+        best_delay   <= best_state;
     end
 
     // ------------------------------------------------------------------------
@@ -142,25 +191,30 @@ module detector_branch #(
     endgenerate
 
     // ------------------------------------------------------------------------
-    // Stage 2: correlation per state, (I*C + Q*S) >> 5 clamped to 31
+    // Stage 2: correlation less the best state's, floored at -62
     // ------------------------------------------------------------------------
 
-    genvar s;
+    wire [8:0] best_partial [0:P];
+    wire [8:0] best;
+
+    assign best_partial[0] = 9'd0;
+
     generate
-        for (s = 0; s < P; s = s + 1) begin : g_state
-            localparam signed [13:0] COS = reference_cos(P, s);
-            localparam signed [13:0] SIN = reference_sin(P, s);
+        for (s = 0; s < P; s = s + 1) begin : g_select
+            assign best_partial[s+1] = best_partial[s] | ({9{best_delay[s]}} & scaled_delay[s*9 +: 9]);
+        end
+    endgenerate
 
-            wire signed [13:0] product;
-            wire signed [8:0]  scaled;
+    assign best = best_partial[P];
 
-            assign product = $signed(sample_i_delay) * COS + $signed(sample_q_delay) * SIN;
-            assign scaled  = product[13:5];
+    // Correlation plus 62, so 0 to 62 unsigned. Scaled values lie in -88 to
+    // 88, so the 9-bit sum holds -114 to 62 without wrapping.
+    generate
+        for (s = 0; s < P; s = s + 1) begin : g_relative
+            wire [8:0] relative;
 
-            // Correlation plus 31, so 0 to 62 unsigned
-            assign correlation[s*6 +: 6] = (scaled > 9'sd31)  ? 6'd62
-                                         : (scaled < -9'sd31) ? 6'd0
-                                         : scaled[5:0] + 6'd31;
+            assign relative              = scaled_delay[s*9 +: 9] - best + 9'd62;
+            assign correlation[s*6 +: 6] = relative[8] ? 6'd0 : relative[5:0];
         end
     endgenerate
 
