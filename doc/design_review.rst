@@ -207,9 +207,10 @@ r12, Release 1.0 Rebuilt and the ECO").
      - Each new flop hangs on a leaf behind the same clock gate as its RTL register, traced to
        the gate's output. The status bits go on ungated ``clk_core`` leaves, ``low_margin``
        and ``low_count`` on ``u_cg_dec`` leaves.
-     - ``test=latency`` LOWCONF check, whose second lone burst carries LOWCONF 6; equivalence
-       of register clocks; routed clock report. All passed in run r11, and the edit traced the
-       status bits to ``clk_core`` leaves and the other new registers to ``u_cg_dec`` leaves.
+     - ``test=latency`` LOWCONF check, whose second lone burst carries a LOWCONF above 0;
+       equivalence of register clocks; routed clock report. All passed in run r11, and the edit
+       traced the status bits to ``clk_core`` leaves and the other new registers to ``u_cg_dec``
+       leaves.
    * - E3
      - LappA and LappB are combinational nets that do not survive synthesis, so the cone is
        copied from the posterior registers. Four 12-bit maxima (about 140 cells), two

@@ -79,9 +79,10 @@ beats for PHASE_STATES 4 (``NAME.ps4.out.hex``). Every file begins with a ``//``
 any burst carry the index of the burst before them, or 0 before the first.
 
 The channel uses an amplitude of 40, a phase walk of 0.03 rad per symbol and a random initial
-carrier phase. Every burst is sent at Eb/N0 = 5.5 dB with PEN = 12, except the low-SNR bursts of
-the rates case, which carry their own values. Every interleaver table is checked to be a true
-permutation before use. The cases are listed in the following table.
+carrier phase. Every burst is sent at Eb/N0 = 5.5 dB with PEN = 12, except burst B1 of the
+latency case, sent at 4.2 dB, and the low-SNR bursts of the rates case, which carry their own
+values. Every interleaver table is checked to be a true permutation before use. The cases are
+listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +151,7 @@ as the generator prints them.
      - 63
      - 2.0
      - 2
-     - 10
+     - 13
    * - C7
      - 6/7
      - 40
@@ -174,7 +175,7 @@ as the generator prints them.
      - 47
      - 1.5
      - 2
-     - 18
+     - 28
    * - CA
      - 1/2
      - 128
@@ -182,7 +183,7 @@ as the generator prints them.
      - 32
      - 2.0
      - 0
-     - 76
+     - 87
    * - CB
      - 2/3
      - 96
@@ -190,7 +191,7 @@ as the generator prints them.
      - 20
      - 1.0
      - 0
-     - 43
+     - 47
    * - CC
      - 3/4
      - 64
@@ -198,7 +199,7 @@ as the generator prints them.
      - 5
      - 1.0
      - 1
-     - 30
+     - 32
    * - CD
      - 1/2
      - 256
@@ -206,7 +207,7 @@ as the generator prints them.
      - 0
      - 0.0
      - 0
-     - 165
+     - 152
    * - CE
      - 6/7
      - 16
@@ -222,14 +223,14 @@ as the generator prints them.
      - 12
      - 1.5
      - 2
-     - 29
+     - 32
 
 The generator prints, per burst, the closing code, the number of hard-decision channel errors and
-the decoded bit errors for both detector sizes. At PHASE_STATES 8 the decoded bursts of the
-workload and latency cases, and the N = 512 and N = 256 bursts of the mixed case, have no bit
-error, from 164 to 191 channel errors per N = 512 burst. Short bursts with ITER 1 or 2 and
-the low-SNR bursts keep errors, and the expected outputs contain them, because they are what the
-block computes.
+the decoded bit errors for both detector sizes. At PHASE_STATES 8 the bursts of the workload
+case, burst B0 of the latency case and the N = 512 and N = 256 bursts of the mixed case have no
+bit error, from 164 to 191 channel errors per N = 512 burst. B1 keeps 49 bit errors from 257
+channel errors. Short bursts with ITER 1 or 2 and the low-SNR bursts keep errors too, and the
+expected outputs contain them, because they are what the block computes.
 
 4. Pass Images
 ==============
@@ -373,11 +374,12 @@ beats take about 1,024 cycles to load.
 =================
 
 ``python3 model/ber.py`` decodes 120 bursts per point with N = 512, rate 1/2, PHASE_STATES 8,
-PEN = 12 and the channel of the test cases, in four processes. Eb/N0 is the energy per
-information bit over the noise density, which for this configuration equals Es/N0 per DQPSK
-symbol, because 1,024 information bits travel in 1,024 symbols. The channel BER is that of a
-plain differential hard detector on the same samples. The run took 335 s, with other jobs
-loading the machine, and gave the results below.
+PEN = 12 and the channel of the test cases, in four processes unless ``--jobs`` sets another
+number. Eb/N0 is the energy per information bit over the noise density, which for this
+configuration equals Es/N0 per DQPSK symbol, because 1,024 information bits travel in 1,024
+symbols. The channel BER is that of a plain differential hard detector on the same samples. The
+run ``python3 model/ber.py --jobs 6`` took 73 s, with other jobs loading the machine, and gave
+the results below.
 
 .. list-table::
    :header-rows: 1
@@ -390,32 +392,32 @@ loading the machine, and gave the results below.
      - FER, 6 iterations
    * - 4.0
      - 1.31e-01
-     - 1.19e-01
-     - 3.84e-02
-     - 4.58e-01
+     - 1.15e-01
+     - 3.32e-02
+     - 3.92e-01
    * - 4.5
      - 1.15e-01
-     - 7.94e-02
-     - 5.44e-03
+     - 7.78e-02
+     - 2.43e-03
      - 6.67e-02
    * - 5.0
      - 9.96e-02
-     - 4.07e-02
-     - 2.44e-05
-     - 8.33e-03
+     - 3.92e-02
+     - 0
+     - 0
    * - 5.5
      - 8.65e-02
-     - 2.25e-02
+     - 2.09e-02
      - 0
      - 0
    * - 6.0
      - 7.32e-02
-     - 7.25e-03
+     - 6.82e-03
      - 0
      - 0
    * - 7.0
      - 5.09e-02
-     - 8.54e-04
+     - 7.24e-04
      - 0
      - 0
 

@@ -137,7 +137,7 @@ LATENCY_GAP = 3300
 LATENCY_LEAD = 910
 
 # The second lone burst is sent below the other bursts' Eb/N0, so that its
-# status word carries a LOWCONF other than 0 (6 couples at PHASE_STATES 8)
+# status word carries a LOWCONF other than 0 (63 at PHASE_STATES 8)
 LATENCY_LOW_EBN0 = 4.2
 
 

@@ -22,12 +22,15 @@ corner.
 the workload against 90.17 mW, by register clock gating. Release 1.1 (commit 922e287, run
 r12) stays available from its own commit.
 
-The head of the tree holds the release 2.0 sources. LOWCONF, which release 1.1 added by a
-functional ECO with a source patch, is folded into `rtl/`, `model/` and `tb/`, and the model
-writes `tests/cases/` again, equal to release 1.1's patched cases. The ECO scripts and the
-release 1.1 sign-off level left the tree with the fold. The earlier releases rebuild from
-their own commits, each with `make signoff THREADS=8` from a fresh clone with an empty build
-folder:
+The head of the tree holds the release 2.0 sources and one later change. LOWCONF, which
+release 1.1 added by a functional ECO with a source patch, is folded into `rtl/`, `model/` and
+`tb/`. The ECO scripts and the release 1.1 sign-off level left the tree with the fold. The later
+change normalizes the detector's correlation to the best state, so that samples near full scale
+decode (Situla-IDD Specification, sections 2.2 and 12). The model writes `tests/cases/` with it,
+so the expected outputs differ from release 2.0's. The change has passed the model self-test and
+the unit and top-level benches, and it has not been through the flow or the sign-off. The
+earlier releases rebuild from their own commits, each with `make signoff THREADS=8` from a
+fresh clone with an empty build folder:
 
 | Release | Commit to rebuild from | Signed off in | Note |
 |---|---|---|---|
