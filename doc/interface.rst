@@ -361,7 +361,15 @@ beat m.
 The source maps the two bits of a symbol to a phase step d by the Gray code (b0, b1) = (0, 0),
 (0, 1), (1, 1), (1, 0) for d = 0, 1, 2, 3. It sends phase phi(n) = phi(n - 1) + d x pi / 2, where
 the phase before symbol 0 is unknown to the block. The reference and padding symbols are
-modulated like data symbols. The block tracks a slow random walk of the carrier phase.
+modulated like data symbols.
+
+The block tracks a slow random walk of the carrier phase. In the channel of the Situla-IDD
+Reference Model, section 6, at amplitude 40 and PEN 12 without noise, bursts of N = 8 to 512
+with walks of 0.005, 0.01, 0.02, 0.03 and 0.04 rad per symbol (the standard deviation of a
+normal step) decoded without error at rate 1/2 with ITER 1, 2, 4 and 6, in 300 random bursts
+per walk and ITER. At the higher rates the same walks leave a few wrong bits in some bursts
+(17 of 300 at rate 6/7, ITER 1 and 0.03 rad per symbol), so the decoded bits are not assured
+there.
 
 5. East Port
 ============

@@ -80,8 +80,8 @@ any burst carry the index of the burst before them, or 0 before the first.
 
 The channel uses an amplitude of 40, a phase walk of 0.03 rad per symbol and a random initial
 carrier phase. Every burst is sent at Eb/N0 = 5.5 dB with PEN = 12, except burst B1 of the
-latency case, sent at 4.2 dB, and the low-SNR bursts of the rates case, which carry their own
-values. Every interleaver table is checked to be a true permutation before use. The cases are
+latency case, sent at 4.2 dB, the low-SNR bursts of the rates case, which carry their own
+values, and the noiseless bursts of the clean case. Every interleaver table is checked to be a true permutation before use. The cases are
 listed in the following table.
 
 .. list-table::
@@ -112,15 +112,22 @@ listed in the following table.
        then beats of no burst), CFG (symbol beat after two configuration words), SHORT (end
        marker on configuration word 1), OK
    * - padding
-     - PARAM (RATE 3, N = 45), OK (RATE 3, N = 44), PARAM (RATE 4, N = 38), OK (RATE 4, N = 40),
-       all with ITER 3, tags 90 to 93. Each PARAM length would end with three padding bits at a
-       phase without parity, and each OK burst is its nearest legal length, with two padding bits
+     - PARAM (RATE 3, N = 46), OK (RATE 3, N = 48), PARAM (RATE 4, N = 39), OK (RATE 4, N = 48),
+       all with ITER 3, tags 90 to 93. Each PARAM length would end with three padding bits, and
+       each OK burst ends with two
    * - short
      - Eight bursts with N = 16, 24, 32, 40, 44, 48, 52, 64, mixed rates, ITER 1 or 2
+   * - clean
+     - 46 noiseless bursts without phase walk. Tags 5A: N = 16 at RATE 4 with ITER 1 and 2, two
+       bursts of N = 8 at RATE 4 and ITER 6 whose information words differ only in couple 0,
+       and N = 64 at RATE 0 and ITER 4 at amplitudes 60 and 127, all at carrier phase 0. Tags
+       60 to 7D: three bursts of random length (8 to 64) per rate and ITER 1 or 2 at amplitude
+       40. Tags 7E to 87: N = 64 at RATE 0 and 4, ITER 4, amplitudes 20, 40, 90, 100 and 127.
+       The generator stops unless every burst decodes to the bits sent at PHASE_STATES 8.
 
 The low-SNR bursts of the rates case use the values of the following table. They cover every
-rate, PEN from 0 to 63 and ITER from 1 to 15, and eight of them end with one or two padding bits
-(C2 also ends with two). Their decoded words keep many errors, so a small change in any detector
+rate, PEN from 0 to 63 and ITER from 1 to 15, and four of them end with two or three padding
+bits (C1, C3 and C4 end with two). Their decoded words keep many errors, so a small change in any detector
 or decoder metric shows in them. The last column gives the decoded bit errors at PHASE_STATES 8,
 as the generator prints them.
 
@@ -142,40 +149,40 @@ as the generator prints them.
      - 2
      - 0
      - 2.0
-     - 1
-     - 17
+     - 3
+     - 20
    * - C6
      - 4/5
      - 44
      - 3
      - 63
      - 2.0
-     - 2
-     - 13
+     - 0
+     - 12
    * - C7
      - 6/7
      - 40
      - 1
      - 33
      - 1.0
-     - 2
-     - 15
+     - 0
+     - 18
    * - C8
      - 6/7
      - 32
      - 4
      - 1
      - 3.0
-     - 1
-     - 6
+     - 3
+     - 12
    * - C9
      - 4/5
      - 52
      - 2
      - 47
      - 1.5
-     - 2
-     - 28
+     - 0
+     - 16
    * - CA
      - 1/2
      - 128
@@ -183,23 +190,23 @@ as the generator prints them.
      - 32
      - 2.0
      - 0
-     - 87
+     - 62
    * - CB
      - 2/3
      - 96
      - 3
      - 20
      - 1.0
-     - 0
-     - 47
+     - 2
+     - 50
    * - CC
      - 3/4
      - 64
      - 15
      - 5
      - 1.0
-     - 1
-     - 32
+     - 3
+     - 23
    * - CD
      - 1/2
      - 256
@@ -207,28 +214,28 @@ as the generator prints them.
      - 0
      - 0.0
      - 0
-     - 152
+     - 157
    * - CE
      - 6/7
      - 16
      - 6
      - 62
      - 2.5
-     - 2
-     - 7
+     - 0
+     - 5
    * - CF
      - 3/4
      - 44
      - 8
      - 12
      - 1.5
-     - 2
-     - 32
+     - 0
+     - 12
 
 The generator prints, per burst, the closing code, the number of hard-decision channel errors and
 the decoded bit errors for both detector sizes. At PHASE_STATES 8 the bursts of the workload
 case, burst B0 of the latency case and the N = 512 and N = 256 bursts of the mixed case have no
-bit error, from 164 to 191 channel errors per N = 512 burst. B1 keeps 49 bit errors from 257
+bit error, from 176 to 219 channel errors per N = 512 burst. B1 keeps 5 bit errors from 257
 channel errors. Short bursts with ITER 1 or 2 and the low-SNR bursts keep errors too, and the
 expected outputs contain them, because they are what the block computes.
 

@@ -1484,7 +1484,16 @@ here with its reason.
      - Power. The baseline run r13 measured 89.839 mW on the workload against at most 81.0 mW,
        with 30.9 mW in registers that clock in every cycle, and predicted 17 mW from gating the
        groups that load in a minority of cycles ("Run Record: r13, Release 2.0 Baseline").
-   * - After 2.0
+   * - 2.1
+     - Symbol 0 of a burst is the phase reference and the coded bits start at symbol 1
+       (interface specification, section 4.4). ``detector_cursor`` marks the reference symbol's
+       bits as padding in both recursions and drops Y1 and Y2 of couple 0 at RATE 0, and
+       ``ingest`` counts BEATS with the reference's two bits. The model carries the same change.
+     - The phase before symbol 0 is unknown, so symbol 0 carried no channel information, and
+       couple 0, sent there, rested on the code alone. Noiseless bursts then lost couple 0 in up
+       to a third of short bursts at RATE 4 and ITER 1, and at RATE 4 and N = 8 two information
+       words could give the same symbols.
+   * - 2.1
      - The correlation of section 2.2 in ``detector_branch`` is raw(s) less the largest raw
        value, floored at -62, in place of raw(s) clamped to -31 to 31. The products and the
        choice of the best state move into the unit's first stage in place of its sample
