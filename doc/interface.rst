@@ -367,9 +367,9 @@ The block tracks a slow random walk of the carrier phase. In the channel of the 
 Reference Model, section 6, at amplitude 40 and PEN 12 without noise, bursts of N = 8 to 512
 with walks of 0.005, 0.01, 0.02, 0.03 and 0.04 rad per symbol (the standard deviation of a
 normal step) decoded without error at rate 1/2 with ITER 1, 2, 4 and 6, in 300 random bursts
-per walk and ITER. At the higher rates the same walks leave a few wrong bits in some bursts
-(17 of 300 at rate 6/7, ITER 1 and 0.03 rad per symbol), so the decoded bits are not assured
-there.
+per walk and ITER. At the higher rates walks of 0.02 and 0.03 rad per symbol left a few wrong
+bits in some bursts (up to 17 of 300, at rate 6/7 and ITER 1), so the decoded bits are not
+assured there.
 
 5. East Port
 ============
