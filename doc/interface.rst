@@ -146,7 +146,8 @@ east outputs carry no meaning while ``dec_valid`` is 0. On the west port the blo
 transferred beats, so the source may change or withdraw a beat that has not been taken.
 
 The west port can take one beat per cycle. The demodulator delivers at most one beat per 8
-cycles (29 Msymbol/s, two symbols a beat). West beats enter a two-entry input buffer ahead of
+cycles (29 Msymbol/s, two symbols a beat), and it may pause between any two beats of a burst for
+any time. West beats enter a two-entry input buffer ahead of
 ingest's parser, and ``sym_ready`` is a register. ``sym_ready`` is 0 during a core reset and for
 up to three cycles after it (section 8.2). At all other times it is 1 in a cycle exactly when the
 buffer holds fewer than two beats. When the parser stops on a beat, the block therefore takes up
@@ -482,8 +483,8 @@ A malformed burst never stalls the block and never writes past its configured le
 closed at once with a status word that carries its code, and it leaves no data words. Its
 status word leaves in arrival order like that of any other burst. The early start
 (Situla-IDD Specification, section 3.3) can begin a burst's first detector pass before its load
-has ended. If such a burst then closes with an error, that pass finishes without output and no
-further pass runs.
+has ended. If such a burst then closes with an error, it leaves no data words and runs no further
+pass.
 
 Each condition closes the burst as the following table gives.
 
@@ -601,6 +602,12 @@ output push ports concern the inside of the block, and a test sees them only thr
        pass also waits for the lag rule and the early start, and its final decoder pass waits
        until every older burst has pushed its status word. A context's next burst starts its
        first pass only after the current burst there has ended its readout.
+   * - Engines
+     - A burst's first detector pass waits for a beat of its own load while an older burst is
+       ready for the detector
+     - The first pass gives the detector up at once and runs again from the start later, so
+       the older burst goes first. Its load goes on, and the east port sees no change but the
+       timing.
    * - Output push ports
      - The readout's data words and a status word
      - Never active together. A burst's status word is pushed after its last data word, or
@@ -723,5 +730,9 @@ defines them.
      - One burst of N = 512, RATE 0 and ITER 6 at one beat per 8 cycles. The figure runs from the
        transfer of its last symbol beat to the transfer of its status word.
      - 25,600 at most
+
+A pause of the source within the next burst, of any length, does not hold back a burst's status
+word. The latency limit also holds for a burst of N = 512, RATE 0 and ITER 6 whose next burst's
+symbol beats come at one per 8 to 64 cycles (Situla-IDD Specification, section 3.5).
 
 Port timing, drivers and loads are given in the Situla-IDD Integration Notes, section 6.

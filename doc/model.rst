@@ -295,15 +295,20 @@ the early start with per-beat waits, the final pass waiting for the output turn,
 readout. The lag rule holds a first detector pass while an older current burst has completed
 fewer than three passes (or fewer than all of its own, if it has only two). The early start lets
 a first detector pass begin once 4 x loaded >= 3 x BEATS while an older burst still has a
-detector pass to run, and at once otherwise. A detector pass takes 2S cycles plus one fill after
-each recursion, a decoder pass 4N cycles plus one fill after each of its four recursions, and
-the readout W cycles plus a fill. A symbol beat can be read by the detector two cycles after its
-transfer. Status words are counted at their push into the FIFO, and the east port adds a
-constant delay that cancels in the throughput figure. The simulation leaves out error bursts,
-east port backpressure and resets. The options ``--fill``, ``--detector-fill``,
-``--decoder-fill``, ``--readout-fill`` and ``--ingest-delay`` set the cycle counts, and
-``--lag`` sets the number of passes of the lag rule (3 by default, as specified, and 0 to
-remove the rule).
+detector pass to run, and at once otherwise. A first pass whose forward recursion waits for a
+beat while an older burst is ready for the detector yields, drains for one detector fill and is
+not counted, and it runs again from the start later. A detector pass takes 2S cycles plus one
+fill after each recursion, a decoder pass 4N cycles plus one fill after each of its four
+recursions, and the readout W cycles plus a fill. A symbol beat can be read by the detector two
+cycles after its transfer. Status words are counted at their push into the FIFO, and the east
+port adds a constant delay that cancels in the throughput figure. The simulation leaves out
+error bursts, east port backpressure and resets. The options ``--fill``, ``--detector-fill``,
+``--decoder-fill``, ``--readout-fill`` and ``--ingest-delay`` set the cycle counts, ``--lag``
+sets the number of passes of the lag rule (3 by default, as specified, and 0 to remove the
+rule), and ``--yield-wait`` the waits in a row after which a first pass yields (1 by default,
+which is the specified yield at the first wait, and 0 to remove the yield). Each line of figures
+also gives the number of yields. After the figures below the simulation prints those of the
+paused and the slow load of the specification, section 3.5.
 
 The figures below were measured for N = 512, rate 1/2 and ITER 6. Throughput is (t8 - t2) / 6
 over 10 bursts, where tn is the status cycle of burst n, and the steady state is (t40 - t20) / 20
@@ -343,9 +348,15 @@ over 40 bursts. Latency runs from the last symbol beat of a single burst to its 
      - 12,785.0
      - 24,297
      - 24,299
+   * - ``schedule.py --lag 0 --yield-wait 0`` (neither the lag rule nor the yield)
+     - 14,039.5
+     - 14,039.5
+     - 13,326.5
+     - 25,079
+     - 25,081
    * - ``schedule.py --lag 0`` (no lag rule)
-     - 14,039.5
-     - 14,039.5
+     - 13,326.0
+     - 13,322.0
      - 13,326.5
      - 25,079
      - 25,081
@@ -353,15 +364,17 @@ over 40 bursts. Latency runs from the last symbol beat of a single burst to its 
 With the lag rule and 40-cycle fills the throughput is 13,326 cycles per burst at both source
 rates, within the 13,500-cycle target. It equals the decoder's busy time per burst (six passes
 of 2,208 cycles and a readout of 72, 13,320 cycles) within six cycles, so the decoder sets the
-rate.
+rate. No first pass yields in the first four rows.
 
-The ``--lag 0`` row is the schedule without the rule. It misses the target at one beat per 8
-cycles by 539.5 cycles, because the oldest-first engine rule alone keeps the two contexts one
-pass apart. Both contexts' next bursts then become loadable within about 2,200 cycles of each
-other. The second of them waits on the west port for the first to finish its 4,120-cycle load,
-and its early start comes about 1,500 cycles after its context is freed, once per pair of
-bursts. The lag rule keeps the contexts three passes apart, about 6,400 cycles, which is longer
-than a load.
+The ``--lag 0 --yield-wait 0`` row is the schedule without the lag rule and without the yield.
+It misses the target at one beat per 8 cycles by 539.5 cycles, because the oldest-first engine
+rule alone keeps the two contexts one pass apart. Both contexts' next bursts then become
+loadable within about 2,200 cycles of each other. The second of them waits on the west port for
+the first to finish its 4,120-cycle load, and its early start comes about 1,500 cycles after its
+context is freed, once per pair of bursts. The lag rule keeps the contexts three passes apart,
+about 6,400 cycles, which is longer than a load. With the yield but without the lag rule
+(``--lag 0``), one first pass yields at one beat per 8 cycles, in the run of 10 bursts and in
+that of 40, and the throughput is that of the first row.
 
 The single-burst latency is 25,079 cycles at one beat per 8 cycles and 25,081 cycles at one beat
 per cycle, within the 25,600-cycle target. A lone burst starts its first forward recursion at

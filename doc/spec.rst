@@ -408,9 +408,23 @@ detector pass only after the previous burst there has ended its readout, because
 current slot only once that burst's status word has been pushed. The decoder starts a burst's final
 pass only when the burst's sequence number equals the output turn, which advances when a status word
 is pushed, so bursts leave in arrival order. An error burst pushes its status word when its turn
-comes and no pass of it is running. A burst closed with an error after its first detector pass has
-started lets that pass finish (its waits end at once), runs no further pass and leaves only its
-status word.
+comes and no pass of it is running.
+
+A first pass yields the detector when its forward recursion waits for a beat while an older
+current burst that is not an error burst is ready for a detector pass. The detector then issues
+nothing more, lets the symbols in its pipeline drain and drops busy with ``abandoned`` set, and
+``burst_ctrl`` does not count the pass. The pass has written only FMD, which is scratch, and no
+DEX word, so the burst keeps its load and later runs its first pass again from the start under
+the rules above. The older burst takes the detector next, because it is the oldest ready burst.
+A source that pauses or slows down within a burst therefore cannot hold back an older burst's
+passes for the length of the pause. ``burst_ctrl`` registers the request (``det_yield``) from
+``det_active`` and the slot state, so a yield never meets a start pulse. ``abandoned`` is set at
+the edge where busy falls, holds while the detector's clock gate is closed, and is read only in
+the cycle after that edge.
+
+A burst closed with an error after its first detector pass has started runs no further pass and
+leaves only its status word. If that pass is still running, its waits end at once and it
+finishes.
 
 3.4 Pass Budget
 ---------------
@@ -455,7 +469,8 @@ per detector recursion and 13 per decoder recursion. A context runs its burst's 
 readout in sequence and then waits for the part of the next load that is not hidden. The two
 contexts alternate on the engines, so one burst leaves every half of that period. The latency
 bound counts all 12 passes after the last symbol beat and so leaves out the early start, which
-lets the first forward recursion keep pace with the load.
+lets the first forward recursion keep pace with the load. No first pass yields in the workload
+at either source rate (section 3.5), so these figures hold no repeated pass.
 
 3.5 Simulated Figures
 ---------------------
@@ -481,18 +496,70 @@ its status word.
      - 13,326.0
      - 25,079
      - 25,081
-   * - ``python3 model/schedule.py --lag 0``
+   * - ``python3 model/schedule.py --lag 0 --yield-wait 0``
      - 14,039.5
+     - 13,326.5
+     - 25,079
+     - 25,081
+   * - ``python3 model/schedule.py --lag 0``
+     - 13,326.0
      - 13,326.5
      - 25,079
      - 25,081
 
 With the lag rule and 40-cycle fills the decoder's busy time per burst (6 x 2,208 + 72 = 13,320
-cycles) sets the throughput at both source rates. The second row is the schedule without the lag
-rule. There the oldest-first rule alone keeps the contexts one pass apart, the two contexts'
-loads queue on the west port, and the throughput misses the target at the demodulator's rate of
-one beat per 8 cycles. The status words are counted at their push into the FIFO, and the east
-port adds a constant delay of a few cycles to the latency.
+cycles) sets the throughput at both source rates, and no first pass yields. The second row is
+the schedule without the lag rule and without the yield. There the oldest-first rule alone
+keeps the contexts one pass apart, the two contexts' loads queue on the west port, and the
+throughput misses the target at the demodulator's rate of one beat per 8 cycles. In the third
+row, without the lag rule but with the yield, one first pass yields at one beat per 8 cycles and
+the throughput is that of the first row. The status words are counted at their push into the
+FIFO, and the east port adds a constant delay of a few cycles to the latency.
+
+The simulation also runs two cases in which the source of the second of two bursts stops or
+slows down within that burst. In the paused load a burst of ITER 4 is followed by one of ITER 2
+whose source stops after 460 of its 512 symbol beats. In the slow load a burst of ITER 6 is
+followed by one of ITER 2 whose symbol beats come one per P cycles, for every even P from 8 to
+64, and the longest latency of the first burst over P is taken. Both cases give the latency of
+the first burst in the following table. The fills of the third row are those of the pass budget
+(section 3.4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Command
+     - Paused load, 1 beat / 8 cycles
+     - Paused load, 1 beat / cycle
+     - Slow load, longest
+     - P of the longest
+   * - ``python3 model/schedule.py``
+     - 16,483
+     - 16,485
+     - 26,071
+     - 40
+   * - ``python3 model/schedule.py --fill 8``
+     - 15,651
+     - 15,653
+     - 24,903
+     - 14
+   * - ``python3 model/schedule.py --detector-fill 26 --decoder-fill 13 --readout-fill 8``
+     - 15,879
+     - 15,881
+     - 25,115
+     - 14
+   * - ``python3 model/schedule.py --yield-wait 0``
+     - None
+     - None
+     - 32,203
+     - 52
+
+Without the yield (last row) the first burst of the paused load leaves no status word, because
+its next detector pass waits behind the second burst's first pass until the pause ends, and a
+slow load delays it by up to 7,124 cycles. With the yield the paused load's second burst yields
+twice. Over the paces of the slow load the first burst then leaves at most 992 cycles later
+than alone with 40-cycle fills and at most 884 cycles later with the budget's fills, which keeps
+it within the latency limit of 25,600 cycles with the budget's fills.
 
 4. Memories
 ===========
@@ -1329,7 +1396,7 @@ except where the following table says.
        the next pass uses it. In the workload run the detector clock had 10,664 more edges
        than in the unchanged design, and ``u_cg_even_forward`` and ``u_cg_output_forward``
        the same edges. The traces matched in every cycle.
-   * - 30, ``rtl/detector.v:534``, ``fmd_addr[0]`` inverted in ``store_beat <= 9'd0``
+   * - 30, ``rtl/detector.v:557``, ``fmd_addr[0]`` inverted in ``store_beat <= 9'd0``
      - The bit inverts when a pass is launched. No forward metric access is pending then, so
        ``fmd_en`` stays 0 until the first store, whose edge loads ``fmd_addr`` again and
        raises ``fmd_en``. The bank switch's FMD address register loads only through
@@ -1337,7 +1404,7 @@ except where the following table says.
        never leaves the detector. The traces differed only in the detector's ``fmd_addr``, in
        81 to 1,085 cycles per run, all with ``fmd_en`` at 0. The FMD macro's address pins
        matched in every cycle.
-   * - 31, ``rtl/detector.v:570``, ``token_backward[8]`` stuck at 1 in ``recompute_second``
+   * - 31, ``rtl/detector.v:593``, ``token_backward[8]`` stuck at 1 in ``recompute_second``
      - The mutant also opens ``u_cg_even_forward`` and ``u_cg_output_forward`` on even
        symbols of the forward recursion and loads ``even_forward`` and ``output_forward``
        there. Forward symbols write no DEX word. In the backward recursion the symbols of a
@@ -1354,19 +1421,19 @@ except where the following table says.
        bits at a phase without parity, which no legal burst length gives (see below). If it
        were reached, the extra XDD read would feed only the padding bits, whose priors are
        forced to 0, and the next symbol would read its own couple afresh. The traces matched.
-   * - 92, ``rtl/detector_cursor.v:159``, ``forward1_position == 2'd0`` stuck at 1 in
+   * - 93, ``rtl/detector_cursor.v:159``, ``forward1_position == 2'd0`` stuck at 1 in
        ``forward1_starts``
      - The forward recursion then reads the XDD word of bit 1's couple for every symbol, not
        only when bit 1 starts a couple. Such a read repeats the address of the read before it,
        and no unit writes the context's XDD bank while the detector holds the context, so the
        same word arrives. The traces held 70,951 extra XDD reads, each with the address of the
        read before it on the same macro, and matched otherwise, read data included.
-   * - 106, ``rtl/detector.v:114``, ``phase == GAP`` stuck at 1 in ``enter_backward``
+   * - 108, ``rtl/detector.v:119``, ``phase == GAP`` stuck at 1 in ``enter_backward``
      - ``gap_count`` is written only in the GAP state and on entry to it, and it holds 0 from
        reset or 3 after a pass anywhere else. It is therefore 2 only in GAP. The traces
        matched in every cycle.
 
-Mutants 91, 92 and 106 were numbered 91, 93 and 105 in release 1.1. The register clock gates
+Mutants 91, 93 and 108 were numbered 91, 93 and 105 in release 1.1. The register clock gates
 leave their logic as it was: ``detector_cursor`` is unchanged, and ``gap_count`` and the
 detector's control registers are not behind a gate of their own.
 
@@ -1386,17 +1453,16 @@ readout's entry 0 gate is not equivalent, because entry 0 then loads the word be
 a word waits. In a copy with that change the ``backpressure`` run failed on word 1 of case
 burst 5.
 
-The verdict on mutant 106 depends on the proof that sets a passing mutant aside when it changes
+The verdict on mutant 108 depends on the proof that sets a passing mutant aside when it changes
 only idle RAM pins or unused reads. That proof runs under a fixed limit of 16 s of CPU, which
 ``patience`` does not change, and the bench's seeds are fixed, so the runs themselves repeat
 exactly. In release 1.1, as mutant 105, it was counted a survivor in runs r07 and r09, and set
 aside in run r08 and in nine repeated checks, where its proof used 8.1 s of CPU unloaded and
-9.9 to 10.4 s beside memory-bound cores. On the gated RTL the check counted it a survivor and
-read 27 of 30 over all modules and 17 of 20 in control logic (85%), with mutant 108 set aside
-and redrawn. When its proof ends in time, mutant 106 is set aside and redrawn as well. Either
-way control logic stays above the bar of 14 of 20. Mutant 106 is equivalent, so no test can
-catch it, and the draw and the RTL stay as they are. A control figure is quoted with the
-verdict of mutant 106.
+9.9 to 10.4 s beside memory-bound cores. On the present RTL the check counts it a survivor and
+reads 27 of 30 over all modules and 17 of 20 in control logic (85%). When its proof ends in
+time, mutant 108 is set aside and redrawn. Either way control logic stays above the bar of 14
+of 20. Mutant 108 is equivalent, so no test can catch it, and the draw and the RTL stay as they
+are. A control figure is quoted with the verdict of mutant 108.
 
 11.3 Release 1.1 Cases
 ----------------------
@@ -1472,4 +1538,14 @@ here with its reason.
      - Power. The baseline run r13 measured 89.839 mW on the workload against at most 81.0 mW,
        with 30.9 mW in registers that clock in every cycle, and predicted 17 mW from gating the
        groups that load in a minority of cycles ("Run Record: r13, Release 2.0 Baseline").
+   * - After 2.0
+     - The yield of section 3.3 in ``detector`` (state ``ABANDON``, input ``yield_request``,
+       output ``abandoned``), ``burst_ctrl`` (the registered request ``det_yield``, and a
+       yielded pass left uncounted) and ``situla_idd``. The schedule simulation carries the same
+       rule.
+     - A first pass that started early waited beat by beat while its load was open and kept
+       the detector from the older burst. A source that paused within a burst held that burst's
+       status word for the length of the pause, and a source slower than one beat per 8 cycles
+       delayed it by up to 6,942 cycles, past the latency limit. The workload and latency
+       figures do not change.
 

@@ -10,13 +10,27 @@ from coding import beat_count
 
 DEPTH = 512
 
+# Forward waits in a row after which a first pass yields
+YIELD_WAIT = 1
+
+# Paused load: a burst of ITER 4, then one of ITER 2 whose source stops after
+# 460 of its 512 symbol beats
+PAUSE_PLAN = [(512, 0, 4), (512, 0, 2, 460)]
+PAUSE_LIMIT = 200_000
+
+# Slow load: a burst of ITER 6, then one of ITER 2 whose symbol beats come one
+# per PACES cycles
+PACES = range(8, 66, 2)
+
 
 class Burst:
-    def __init__(self, seq, n, rate, iterations):
+    def __init__(self, seq, n, rate, iterations, sent=None, pace=None):
         self.seq = seq
         self.n = n
         self.iterations = iterations
         self.beats = beat_count(n, rate)
+        self.sent = self.beats if sent is None else sent
+        self.pace = pace
         self.context = None
         self.dir = 0
         self.loaded = 0
@@ -27,6 +41,7 @@ class Burst:
         self.last_backward_started = False
         self.last_beat_cycle = None
         self.status_cycle = None
+        self.yields = 0
 
     def address(self, m):
         return DEPTH - 1 - m if self.dir else m
@@ -52,8 +67,14 @@ class Detector:
         self.final = self.pass_index == 2 * burst.iterations - 2
         self.phase = "forward"
         self.beat = 0
+        self.waiting = 0
         self.ready_cycle = cycle + 1
         self.read_cycle = None
+
+    def abandon(self, cycle):
+        """Issues nothing more and drains, and the pass is not counted"""
+        self.phase = "abandoned"
+        self.ready_cycle = cycle + self.fill
 
     def backward_next_address(self):
         """SYM address of the next backward read, beat -1 once all are read"""
@@ -78,7 +99,9 @@ class Detector:
                          or (self.beat < len(burst.written)
                              and cycle >= burst.written[self.beat] + ingest_delay))
             if not available:
+                self.waiting += 1
                 return None
+            self.waiting = 0
             self.beat += 1
             self.ready_cycle = cycle + 2
             return burst.context
@@ -92,7 +115,8 @@ class Detector:
             self.beat -= 1
             self.ready_cycle = cycle + 2
             return burst.context
-        burst.next_pass += 1
+        if self.phase == "drain":
+            burst.next_pass += 1
         burst.running = False
         self.burst = None
         return None
@@ -130,17 +154,24 @@ class Decoder:
 # Simulation
 # ------------------------------------------------------------------------------
 
-def simulate(plan, beat_period, fills, readout_fill, ingest_delay, lag=3, limit=10_000_000):
-    """plan: list of (n, rate, iterations), fills: (detector, decoder) per recursion.
-    Returns the bursts with their cycles
+def simulate(plan, beat_period, fills, readout_fill, ingest_delay, lag=3, yield_wait=YIELD_WAIT,
+             limit=10_000_000):
+    """plan: list of (n, rate, iterations), optionally followed by sent and pace, fills:
+    (detector, decoder) per recursion. Returns the bursts with their cycles
 
+    sent: symbol beats that the source sends before it stops, all of them by default. The
+    simulation ends once every complete burst has left.
+    pace: cycles per symbol beat of the burst, beat_period by default.
     lag: a first pass starts only once every older current burst has completed lag passes
-    (or all of its own); the specification sets 3, and 0 shows the schedule without it."""
-    bursts = [Burst(seq, n, rate, iterations) for seq, (n, rate, iterations) in enumerate(plan)]
+    (or all of its own); the specification sets 3, and 0 shows the schedule without it.
+    yield_wait: a first pass whose forward recursion has waited this many cycles in a row for a
+    beat yields the detector to an older burst that is ready for it; 0 removes the yield."""
+    bursts = [Burst(seq, *entry) for seq, entry in enumerate(plan)]
     stream = []
     for burst in bursts:
         stream += [(burst, "start"), (burst, "config"), (burst, "config")]
-        stream += [(burst, m) for m in range(burst.beats)]
+        stream += [(burst, m) for m in range(burst.sent)]
+    complete = sum(burst.sent == burst.beats for burst in bursts)
 
     contexts = [Context(), Context()]
     detector = Detector(fills[0])
@@ -170,7 +201,7 @@ def simulate(plan, beat_period, fills, readout_fill, ingest_delay, lag=3, limit=
             turn += 1
             contexts[burst.context].current = None
             status_pending = None
-            if turn == len(bursts):
+            if turn == complete:
                 break
 
         # Promotion of the next slot
@@ -182,23 +213,35 @@ def simulate(plan, beat_period, fills, readout_fill, ingest_delay, lag=3, limit=
         # Pass scheduling, oldest current burst first
         current = sorted((c.current for c in contexts if c.current is not None),
                          key=lambda b: b.seq)
+
+        def detector_ready(burst):
+            if burst.running or burst.next_pass % 2 or burst.next_pass >= 2 * burst.iterations:
+                return False
+            if burst.next_pass > 0:
+                return True
+            older = [other for other in current if other.seq < burst.seq]
+            older_detector_work = any(other.next_pass < 2 * other.iterations - 1
+                                      for other in older)
+            if older_detector_work and not (burst.load_done
+                                            or 4 * burst.loaded >= 3 * burst.beats):
+                return False
+            return not any(other.next_pass < min(lag, 2 * other.iterations) for other in older)
+
+        # Yield of a first pass that waits on its load
+        if (yield_wait > 0 and detector.burst is not None
+                and detector.pass_index == 0 and detector.phase == "forward"
+                and detector.waiting >= yield_wait
+                and any(detector_ready(other) for other in current
+                        if other.seq < detector.burst.seq)):
+            detector.abandon(cycle)
+            detector.burst.yields += 1
+
         if detector.burst is None:
             for burst in current:
-                if burst.running or burst.next_pass % 2 or burst.next_pass >= 2 * burst.iterations:
-                    continue
-                older_detector_work = any(
-                    other.next_pass < 2 * other.iterations - 1
-                    for other in current if other.seq < burst.seq)
-                if burst.next_pass == 0 and older_detector_work and not (
-                        burst.load_done or 4 * burst.loaded >= 3 * burst.beats):
-                    continue
-                if burst.next_pass == 0 and any(
-                        other.next_pass < min(lag, 2 * other.iterations)
-                        for other in current if other.seq < burst.seq):
-                    continue
-                burst.running = True
-                detector.start(burst, cycle)
-                break
+                if detector_ready(burst):
+                    burst.running = True
+                    detector.start(burst, cycle)
+                    break
         if decoder.burst is None:
             for burst in current:
                 if burst.running or burst.next_pass % 2 == 0:
@@ -243,7 +286,8 @@ def simulate(plan, beat_period, fills, readout_fill, ingest_delay, lag=3, limit=
                 burst.load_done = True
                 burst.last_beat_cycle = cycle
         position += 1
-        offer_cycle = cycle + beat_period
+        offer_cycle = cycle + (burst.pace if burst.pace and kind not in ("start", "config")
+                               else beat_period)
     return bursts
 
 
@@ -257,11 +301,15 @@ def fills(arguments):
     return detector, decoder
 
 
+def run(arguments, plan, beat_period, limit=10_000_000):
+    return simulate(plan, beat_period, fills(arguments), arguments.readout_fill,
+                    arguments.ingest_delay, arguments.lag, arguments.yield_wait, limit)
+
+
 def throughput(arguments, beat_period, count):
-    plan = [(arguments.n, arguments.rate, arguments.iterations)] * count
-    bursts = simulate(plan, beat_period, fills(arguments), arguments.readout_fill,
-                      arguments.ingest_delay, arguments.lag)
-    return [b.status_cycle for b in bursts]
+    bursts = run(arguments, [(arguments.n, arguments.rate, arguments.iterations)] * count,
+                 beat_period)
+    return [b.status_cycle for b in bursts], sum(b.yields for b in bursts)
 
 
 def main():
@@ -280,6 +328,9 @@ def main():
     parser.add_argument("--lag", type=int, default=3,
                         help="passes an older burst must complete before a first pass starts "
                              "(the specification's 3; 0 removes the rule)")
+    parser.add_argument("--yield-wait", type=int, default=YIELD_WAIT,
+                        help="forward waits in a row after which a first pass yields "
+                             "(the specification's 1; 0 removes the yield)")
     parser.add_argument("--long-run", type=int, default=40, help="bursts of the steady-state run")
     arguments = parser.parse_args()
 
@@ -294,25 +345,51 @@ def main():
           % (detector_pass, decoder_pass, readout, detector_fill, decoder_fill))
 
     for period in (8, 1):
-        status = throughput(arguments, period, 10)
+        status, yields = throughput(arguments, period, 10)
         figure = (status[7] - status[1]) / 6
-        print("beat every %d cycles: 10 bursts, (t8 - t2) / 6 = %.1f cycles per burst" % (
-            period, figure))
+        print("beat every %d cycles: 10 bursts, (t8 - t2) / 6 = %.1f cycles per burst, "
+              "%d yields" % (period, figure, yields))
         print("  status cycles: " + " ".join(str(t) for t in status))
-        status = throughput(arguments, period, arguments.long_run)
+        status, yields = throughput(arguments, period, arguments.long_run)
         count = arguments.long_run
         start = count // 4 * 2
         steady = (status[count - 1] - status[start - 1]) / (count - start)
-        print("  %d bursts, (t%d - t%d) / %d = %.1f cycles per burst" % (
-            count, count, start, count - start, steady))
+        print("  %d bursts, (t%d - t%d) / %d = %.1f cycles per burst, %d yields" % (
+            count, count, start, count - start, steady, yields))
 
     for period in (8, 1):
         plan = [(arguments.n, arguments.rate, arguments.iterations)]
-        burst = simulate(plan, period, fills(arguments), arguments.readout_fill,
-                         arguments.ingest_delay, arguments.lag)[0]
+        burst = run(arguments, plan, period)[0]
         latency = burst.status_cycle - burst.last_beat_cycle + arguments.east_delay
         print("single burst, beat every %d cycles: last symbol beat %d, status %d, "
               "latency %d cycles" % (period, burst.last_beat_cycle, burst.status_cycle, latency))
+
+    # The first burst must leave although the second's load stays open
+    for period in (8, 1):
+        first, second = run(arguments, PAUSE_PLAN, period, PAUSE_LIMIT)
+        if first.status_cycle is None:
+            print("paused load, beat every %d cycles: no status word of the first burst in %d "
+                  "cycles" % (period, PAUSE_LIMIT))
+            continue
+        latency = first.status_cycle - first.last_beat_cycle + arguments.east_delay
+        print("paused load, beat every %d cycles: first burst's last symbol beat %d, status %d, "
+              "latency %d cycles, %d yields" % (period, first.last_beat_cycle,
+                                                first.status_cycle, latency, second.yields))
+
+    # Longest latency of the first burst over the paces of the second
+    plan = [(arguments.n, arguments.rate, arguments.iterations)]
+    alone = run(arguments, plan, 8)[0]
+    alone_latency = alone.status_cycle - alone.last_beat_cycle
+    worst = None
+    for pace in PACES:
+        first, second = run(arguments, plan + [(512, 0, 2, None, pace)], 8)
+        latency = first.status_cycle - first.last_beat_cycle
+        if worst is None or latency > worst[0]:
+            worst = (latency, pace, second.yields)
+    print("slow load, paces %d to %d cycles per beat: longest latency %d cycles at %d, "
+          "%d more than alone, %d yields" % (PACES[0], PACES[-1],
+                                             worst[0] + arguments.east_delay, worst[1],
+                                             worst[0] - alone_latency, worst[2]))
 
 
 if __name__ == "__main__":

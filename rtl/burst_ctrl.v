@@ -44,7 +44,9 @@ module burst_ctrl (
     output wire        det_first_iter,
     output wire        det_dir,
     output wire        det_load_open,
+    output reg         det_yield,
     input  wire        det_busy,
+    input  wire        det_abandoned,
     input  wire        det_bwd_active,
 
     // Decoder
@@ -243,6 +245,20 @@ module burst_ctrl (
 
     assign det_clk_enable = det_start | det_busy;
     assign dec_clk_enable = dec_start | dec_busy;
+
+    // An older burst of the other context waits for the detector's first pass
+    wire other_ctx;
+
+    assign other_ctx = ~det_ctx;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            det_yield <= 1'b0;
+        end else begin
+            det_yield <= det_active & det_first_iter & cur_det_ready[other_ctx]
+                       & (cur_age[other_ctx] < cur_age[det_ctx]);
+        end
+    end
 
     // ----------------------------------------------------------------------
     // Engine configuration
@@ -449,8 +465,8 @@ module burst_ctrl (
             alloc_seq   <= 3'd0;
             turn        <= 3'd0;
         end else begin
-            // Pass completion
-            if (det_done) begin
+            // Pass completion, a yielded first pass not counted
+            if (det_done & ~det_abandoned) begin
                 slot_pass[det_slot] <= slot_pass[det_slot] + 5'd1;
             end
             if (dec_done) begin

@@ -17,7 +17,9 @@ module detector #(
     input  wire        dir,
     input  wire [9:0]  loaded_beats,
     input  wire        load_open,
+    input  wire        yield_request,
     output reg         busy,
+    output reg         abandoned,
     output reg         bwd_active,
     output reg  [8:0]  bwd_next_addr,
     output reg         sym_rd_en,
@@ -52,6 +54,7 @@ module detector #(
     localparam GAP      = 3'd2;
     localparam BACKWARD = 3'd3;
     localparam DRAIN    = 3'd4;
+    localparam ABANDON  = 3'd5;
 
     // ------------------------------------------------------------------------
     // Pass configuration
@@ -103,6 +106,8 @@ module detector #(
     wire       issue;
     wire       beat_done;
     wire       enter_backward;
+    wire       yield_now;
+    wire       pipeline_empty;
     wire [8:0] issue_address;
 
     assign last_beat      = beats - 10'd1;
@@ -112,6 +117,7 @@ module detector #(
     assign issue          = issue_forward || issue_backward;
     assign beat_done      = issue && issue_second;
     assign enter_backward = (phase == GAP) && (gap_count == 2'd2);
+    assign yield_now      = (phase == FORWARD) && forward_wait && yield_request;
     assign issue_address  = direction ? 9'd511 - issue_beat[8:0] : issue_beat[8:0];
 
     wire       cursor_bit0_pad;
@@ -145,6 +151,7 @@ module detector #(
         if (!rst_n) begin
             phase        <= IDLE;
             busy         <= 1'b0;
+            abandoned    <= 1'b0;
             issue_beat   <= 10'd0;
             issue_second <= 1'b0;
             gap_count    <= 2'd0;
@@ -154,6 +161,7 @@ module detector #(
                     if (start) begin
                         phase        <= FORWARD;
                         busy         <= 1'b1;
+                        abandoned    <= 1'b0;
                         issue_beat   <= 10'd0;
                         issue_second <= 1'b0;
                     end
@@ -163,7 +171,9 @@ module detector #(
                     if (issue) begin
                         issue_second <= !issue_second;
                     end
-                    if (beat_done && (issue_beat == last_beat)) begin
+                    if (yield_now) begin
+                        phase <= ABANDON;
+                    end else if (beat_done && (issue_beat == last_beat)) begin
                         phase     <= GAP;
                         gap_count <= 2'd0;
                     end else if (beat_done) begin
@@ -193,6 +203,17 @@ module detector #(
                     if (finishing) begin
                         phase <= IDLE;
                         busy  <= 1'b0;
+                    end
+                end
+
+                // A yielded first pass issues nothing more. Its forward
+                // metric writes are scratch, so busy falls once they and
+                // the reads in flight have left the pipeline.
+                ABANDON: begin
+                    if (pipeline_empty) begin
+                        phase     <= IDLE;
+                        busy      <= 1'b0;
+                        abandoned <= 1'b1;
                     end
                 end
 
@@ -278,6 +299,8 @@ module detector #(
             finishing      <= token_valid[PACK_STAGE] && token_last[PACK_STAGE];
         end
     end
+
+    assign pipeline_empty = token_valid == {(PACK_STAGE+1){1'b0}};
 
     always @(posedge clk) begin
         token_bits <= {token_bits[6*PACK_STAGE-1:0], cursor_bit1_pad, cursor_bit1_field, cursor_bit0_pad, cursor_bit0_field};

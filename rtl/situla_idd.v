@@ -159,7 +159,9 @@ module situla_idd #(
     wire        det_first_iter;
     wire        det_dir;
     wire        det_load_open;
+    wire        det_yield;
     wire        det_busy;
+    wire        det_abandoned;
     wire        det_bwd_active;
     wire        dec_start;
     wire        dec_active;
@@ -213,7 +215,9 @@ module situla_idd #(
         .det_first_iter (det_first_iter),
         .det_dir        (det_dir),
         .det_load_open  (det_load_open),
+        .det_yield      (det_yield),
         .det_busy       (det_busy),
+        .det_abandoned  (det_abandoned),
         .det_bwd_active (det_bwd_active),
         .dec_start      (dec_start),
         .dec_clk_enable (dec_clk_enable),
@@ -268,7 +272,9 @@ module situla_idd #(
         .dir           (det_dir),
         .loaded_beats  (loaded_beats),
         .load_open     (det_load_open),
+        .yield_request (det_yield),
         .busy          (det_busy),
+        .abandoned     (det_abandoned),
         .bwd_active    (det_bwd_active),
         .bwd_next_addr (det_bwd_next_addr),
         .sym_rd_en     (det_sym_rd_en),

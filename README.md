@@ -22,7 +22,11 @@ corner.
 the workload against 90.17 mW, by register clock gating. Release 1.1 (commit 922e287, run
 r12) stays available from its own commit.
 
-The head of the tree holds the release 2.0 sources. LOWCONF, which release 1.1 added by a
+The head of the tree holds the release 2.0 sources with one later RTL change, the yield of a
+first detector pass to an older burst (`doc/spec.rst` sections 3.3 and 12). That change passes
+the top-level bench with unchanged figures (12,536 cycles per burst, latency 23,929 cycles) and
+the four-state check, and it has not been through a layout or a sign-off run, so the head is
+not signed off. LOWCONF, which release 1.1 added by a
 functional ECO with a source patch, is folded into `rtl/`, `model/` and `tb/`, and the model
 writes `tests/cases/` again, equal to release 1.1's patched cases. The ECO scripts and the
 release 1.1 sign-off level left the tree with the fold. The earlier releases rebuild from
@@ -66,7 +70,7 @@ flat-timing script is needed.
 ## Release 2.0
 
 Release 2.0 is a full re-implementation of release 1.1 for power, drop-in for it: same
-function, clocks, outline, pins and LEF. Its sources are the head of this tree.
+function, clocks, outline, pins and LEF. Its sources are commit 9a21fc4.
 
 **Release 2.0** is commit 9a21fc4 with run r19: `make signoff THREADS=8 SIGNOFF_RECORD=1
 SIGNOFF_RELEASE=1` from a fresh clone with an empty build folder, left alone until it ended
