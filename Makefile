@@ -28,7 +28,7 @@ SDC_SHIFT := constraints/situla_idd_shift.sdc
 
 .PHONY: all synth floorplan scan pdn place_global place_detail place cts route_global route_clock route_detail eco final views
 .PHONY: check_views check_views_faults views_copy layout_picture
-.PHONY: check_floorplan check_routed check_routed_faults clock_report activity gating_prediction power_report signoff ci clean FORCE
+.PHONY: check_floorplan check_routed check_routed_faults clock_report pause_bench activity gating_prediction power_report signoff ci clean FORCE
 all: views
 
 # ==========================================================================
@@ -192,6 +192,10 @@ check_views_faults: $(B)/views/$(DESIGN).lef
 views_copy: $(B)/views/$(DESIGN).lef
 	tclsh scripts/copy_views.tcl
 
+# A source that pauses within a burst, on the RTL
+pause_bench:
+	tb/pause_run.sh
+
 # Layout picture of the README
 PICTURE_PNG ?= $(B)/reports/layout.png
 layout_picture: $(B)/final.odb
@@ -241,6 +245,7 @@ signoff: views
 	  $(MAKE) --no-print-directory check_views_faults || own=1; \
 	  python3 scripts/scan_shift.py --odb $(B)/final.odb || own=1; \
 	  scripts/xcheck.sh || own=1; \
+	  tb/pause_run.sh || own=1; \
 	  echo "own checks: exit $$own"; exit $$own; } > $(OWN_CHECKS_LOG) 2>&1 & own_pid=$$!; \
 	$(if $(SIGNOFF_RELEASE),signoff run signoff/situla_idd.toml -D build=$(B) -j $(SIGNOFF_JOBS) --out $(B)/signoff_release --release > $(B)/logs/signoff_release.log 2>&1 & release_pid=$$!;) \
 	signoff run signoff/situla_idd.toml -D build=$(B) -j $(SIGNOFF_JOBS) --out $(B)/signoff $(if $(SIGNOFF_RECORD),--record) > $(B)/logs/signoff.log 2>&1 & base_pid=$$!; \
@@ -257,14 +262,15 @@ signoff: views
 # Continuous integration
 # ==========================================================================
 
-# Sources with mutants and coverage, the four-state reset check, then the
-# flow through detailed placement, its floorplan and scan checks, the scan
-# shift simulation and the early sign-off of the placed database. Global
-# placement alone leaves cells across the notch's edge until they are
-# legalized, so the flow goes on to detailed placement.
+# Sources with mutants and coverage, the four-state reset check and the
+# source pause bench, then the flow through detailed placement, its floorplan
+# and scan checks, the scan shift simulation and the early sign-off of the
+# placed database. Global placement alone leaves cells across the notch's
+# edge until they are legalized, so the flow goes on to detailed placement.
 ci:
 	signoff run signoff/situla_idd.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(B)/signoff_sources
 	scripts/xcheck.sh
+	$(MAKE) --no-print-directory pause_bench
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check_floorplan
 	python3 scripts/scan_shift.py --odb $(B)/6_dpl.odb

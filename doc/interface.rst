@@ -733,6 +733,6 @@ defines them.
 
 A pause of the source within the next burst, of any length, does not hold back a burst's status
 word. The latency limit also holds for a burst of N = 512, RATE 0 and ITER 6 whose next burst's
-symbol beats come at one per 8 to 64 cycles (Situla-IDD Specification, section 3.5).
+symbol beats come at one per 8 to 64 cycles (Situla-IDD Specification, sections 3.5 and 11).
 
 Port timing, drivers and loads are given in the Situla-IDD Integration Notes, section 6.

@@ -116,6 +116,15 @@ permutation before use. The cases are listed in the following table.
        phase without parity, and each OK burst is its nearest legal length, with two padding bits
    * - short
      - Eight bursts with N = 16, 24, 32, 40, 44, 48, 52, 64, mixed rates, ITER 1 or 2
+   * - pause
+     - N = 512 ITER 4 (tag 80), then N = 512 ITER 2 (tag 81), both rate 1/2. The pause
+       testbench stops the source after symbol beat 459 of the second burst.
+   * - pause_open
+     - N = 512 ITER 4 (tag 82), then 460 of the 512 symbol beats of an N = 512 ITER 2 burst
+       (tag 83), which the start beat of N = 48 ITER 2 (tag 84) closes with OPEN
+   * - pace
+     - N = 512 ITER 6 (tag 85), then N = 512 ITER 2 (tag 86), both rate 1/2, for the pause
+       testbench's slow loads
 
 The low-SNR bursts of the rates case use the values of the following table. They cover every
 rate, PEN from 0 to 63 and ITER from 1 to 15, and eight of them end with one or two padding bits

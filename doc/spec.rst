@@ -1310,6 +1310,42 @@ the run's own, at the run's last pace.
      - Complete bursts in the FIFO behind ``dec_ready`` = 0, then ``rst_sw_n`` alone
      - FIFO flush of complete bursts, later bursts delivered
 
+The source pause testbench ``tb/pause_tb.sv`` (``make pause_bench``) drives the block from its
+own cases in ``tests/cases/``, at one beat per 8 cycles with ``dec_ready`` at 1, except that the source of the
+second burst stops or slows down within it. It compares every east beat with the model's and
+fails a run when the first burst's status word comes more than 25,600 cycles after that burst's
+last symbol beat. ``tb/pause_run.sh`` builds it with the bank switch assertion enabled, and CI
+and ``make signoff`` run it. The sign-off's coverage and mutant checks count its runs beside
+those of the top-level bench. At a release they count the top-level bench alone, which never
+makes a pass yield and still covers 98.8% of the lines and 96.6% of the branches. The runs,
+selected by ``+case``, ``+resume`` and ``+pace``, are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Run
+     - Stimulus
+     - Verifies
+   * - ``pause``, resume 100,000
+     - A burst of N = 512, rate 1/2, ITER 4, then one of ITER 2 whose source stops after 460
+       of its 512 symbol beats and resumes 100,000 cycles after the first burst's last symbol
+       beat
+     - Latency of the first burst while the second burst's load stays open, both bursts'
+       words
+   * - ``pause_open``, resume 8,000
+     - The same pause, ended by the start beat of a burst of N = 48, which closes the paused
+       burst with OPEN while its first pass has yielded
+     - Status word alone for the closed burst, the next burst decoded
+   * - ``pause_open``, resume 100,000
+     - The same, with the close while the paused burst's first pass runs again and waits,
+       after the first burst's last detector pass
+     - As above
+   * - ``pace``, pace 14 and 28
+     - A burst of N = 512, rate 1/2, ITER 6, then one of ITER 2 whose symbol beats come one per
+       14 or 28 cycles
+     - Latency of the first burst behind a slow load
+
 The unit testbenches in ``tb/unit/`` compare the detector and the decoder with the model's bank
 images after every pass (Situla-IDD Reference Model, section 4), and run the output path with
 both clocks through pushes, backpressure and each reset alone. The bank

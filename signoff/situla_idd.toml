@@ -65,6 +65,24 @@ reason = "scan chains are stitched after synthesis, so the RTL ties scan_out low
 # TopMetal2 crossings are in the sources file.
 
 # --------------------------------------------------------------------------
+# Benches
+# --------------------------------------------------------------------------
+
+# The source pause bench beside the top-level bench, for coverage and mutants.
+# Its runs are those of tb/pause_run.sh.
+[[extra_bench]]
+top       = "pause_tb"
+files     = ["tb/pause_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = [
+    "+case=pause +resume=100000",
+    "+case=pause_open +resume=8000",
+    "+case=pause_open +resume=100000",
+    "+case=pace +resume=0 +pace=14",
+    "+case=pace +resume=0 +pace=28",
+]
+
+# --------------------------------------------------------------------------
 # Crossings
 # --------------------------------------------------------------------------
 
