@@ -352,9 +352,8 @@ Y1 of couple k is the first encoder's parity at step k, with the couples in natu
 of couple k is the second encoder's parity at the step j for which pi(j) = k. The coded bits are
 sent couple by couple, for k = 0 to N - 1, as A, B, then Y1 if sent, then Y2 if sent. The phase
 before symbol 0 is unknown (section 4.5), so symbol 0 is the phase reference and carries the two
-bits 0 and 0. Coded bits 2n and 2n + 1 form symbol
-n + 1, as b0 and b1, and zero bits follow up to 4 x BEATS bits. Symbols 2m and 2m + 1 form
-beat m.
+bits 0 and 0. Coded bits 2n and 2n + 1 form symbol n + 1, as b0 and b1, and zero bits follow
+up to 4 x BEATS bits. Symbols 2m and 2m + 1 form beat m.
 
 4.5 Symbol Mapping
 ------------------
@@ -752,7 +751,8 @@ defines them.
      - 25,600 at most
 
 A pause of the source within the next burst, of any length, does not hold back a burst's status
-word. The latency limit also holds for a burst of N = 512, RATE 0 and ITER 6 whose next burst's
-symbol beats come at one per 8 to 64 cycles (Situla-IDD Specification, sections 3.5 and 11).
+word. In the pause testbench (Situla-IDD Specification, section 11) a burst of N = 512, RATE 0
+and ITER 6 met the latency limit with the next burst's symbol beats at every pace from one per
+8 to one per 64 cycles, at 24,904 cycles at worst (one beat per 14 cycles).
 
 Port timing, drivers and loads are given in the Situla-IDD Integration Notes, section 6.
