@@ -1414,15 +1414,18 @@ checks only that the next burst opens with ``dec_sob``. A word lost in the first
 -----------------------
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 in control logic. On the
-gated RTL of release 2.0 the six in the following table pass every bench run, and none of them
-can change an output of the block. Each was built into a copy of the RTL exactly as the check
-changes its netlist, compiled with the bench by Verilator as the sign-off's bench is, with the
-kit's SRAM views, and run through all twelve bench runs with the sign-off's seeds. Every macro
-access, the FMD macro's address pins, every east word, ``sym_ready``, the detector's outputs
-and the readout's output word and valid were traced in every cycle and compared with the
-unchanged design's traces. The bench logs of the unchanged copy matched the sign-off's own
-unmutated runs line for line apart from their times. The traces of each mutant matched
-except where the following table says.
+RTL of release 2.1 the six in the following table pass every bench run, at the same sites as in
+release 2.0, where mutant 93 was numbered 92 and mutant 108 was numbered 106. None of them can
+change an output of the block. On release 2.0's RTL each was built into a copy of the RTL
+exactly as the check changes its netlist, compiled with the bench by Verilator as the
+sign-off's bench is, with the kit's SRAM views, and run through all twelve bench runs with the
+sign-off's seeds. Every macro access, the FMD macro's address pins, every east word,
+``sym_ready``, the detector's outputs and the readout's output word and valid were traced in
+every cycle and compared with the unchanged design's traces. The bench logs of the unchanged
+copy matched the sign-off's own unmutated runs line for line apart from their times. The traces
+of each mutant matched except where the following table says. On release 2.1's RTL the traces
+were not taken again. Its reference symbol, correlation and yield leave the reasons of the table
+true, and mutant 91's path is now reached by legal bursts, as its row says.
 
 .. list-table::
    :header-rows: 1
@@ -1460,15 +1463,19 @@ except where the following table says.
        one cycle later it copies ``even_forward`` into ``output_forward`` for its own read.
        Within a pass every forward symbol precedes the backward ones, and the next pass is
        launched only after the last backward symbol has left the pipeline, so no forward load
-       falls between such a load and its read. In the workload run each of the two gates
-       opened 30,720 more times, all on forward symbols. The traces matched in every cycle.
-   * - 91, ``rtl/detector_cursor.v:192``, ``backward0_pad`` stuck at 0 in ``backward0_enters``
+       falls between such a load and its read. A yielded pass drains its forward symbols
+       before busy falls, so this holds after a yield too. In the workload run each of the
+       two gates opened 30,720 more times, all on forward symbols. The traces matched in every
+       cycle.
+   * - 91, ``rtl/detector_cursor.v:210``, ``backward0_pad`` stuck at 0 in ``backward0_enters``
      - It acts only on a backward symbol whose two bits are both padding and whose padding
        position equals the last kept bit of the padding couple. That needs three padding
-       bits at a phase without parity, which no legal burst length gives (see below). If it
-       were reached, the extra XDD read would feed only the padding bits, whose priors are
-       forced to 0, and the next symbol would read its own couple afresh. The traces matched.
-   * - 93, ``rtl/detector_cursor.v:159``, ``forward1_position == 2'd0`` stuck at 1 in
+       bits at a phase without parity, which RATE 4 with N = 8 mod 12 gives (N = 8, 20, 32,
+       44 and so on), and the ``clean`` case sends N = 8 and 32 at RATE 4. The extra XDD read
+       then feeds only the padding bits, whose priors are forced to 0, and the next symbol
+       reads its own couple afresh. In release 2.0, where no legal length reached the path,
+       the traces matched.
+   * - 93, ``rtl/detector_cursor.v:173``, ``forward1_position == 2'd0`` stuck at 1 in
        ``forward1_starts``
      - The forward recursion then reads the XDD word of bit 1's couple for every symbol, not
        only when bit 1 starts a couple. Such a read repeats the address of the read before it,
@@ -1481,19 +1488,13 @@ except where the following table says.
        matched in every cycle.
 
 Mutants 91, 93 and 108 were numbered 91, 93 and 105 in release 1.1. The register clock gates
-leave their logic as it was: ``detector_cursor`` is unchanged, and ``gap_count`` and the
+leave their logic as it was: ``detector_cursor`` has no gate, and ``gap_count`` and the
 detector's control registers are not behind a gate of their own.
 
-Mutant 91 needs three padding bits at a phase without parity. RATE 3 gives them for N = 8k + 5,
-RATE 4 for N mod 24 = 2, 7, 14 or 19, and no other rate gives them. None of these lengths is a
-multiple of 4, so ingest closes such a burst with PARAM before any pass, and no decoded burst
-reaches the path. The ``padding`` case sends RATE 3 with N = 45 and RATE 4 with N = 38, both
-with ITER 3, and each is followed by its nearest legal length (N = 44 and 40, two padding bits,
-ITER 3). The ``malformed`` run plays it after its own case. It holds the length check that keeps
-the path out of reach. In a copy of the gated RTL without the multiple-of-4 test, that run
-failed on the N = 45 burst (status code LONG where PARAM was expected) and the other eleven runs
-passed. Mutant 91 still survives, because the sign-off's proofs reach their limits before they
-show that the length check excludes the path.
+The ``padding`` case sends RATE 3 with N = 46 and RATE 4 with N = 39, lengths that are not a
+multiple of 4 and would end with three padding bits, each followed by a legal length (N = 48,
+two padding bits), all with ITER 3. The ``malformed`` run plays it after its own case. It holds
+the length check, which ingest applies before any pass.
 
 Mutant 25 is specific to the gate of the detector. The same stuck-at on pin SCE of the
 readout's entry 0 gate is not equivalent, because entry 0 then loads the word behind it while
@@ -1538,15 +1539,15 @@ following table gives, with the values that the model writes for PHASE_STATES 8.
      - 0 in all ten bursts. Both contexts are in flight, so final passes run while the other
        context loads or runs the detector.
    * - ``latency``
-     - 0 for B0 and 63 for B1, each a lone burst. 0 for the four bursts closed with an error.
+     - 0 for B0 and 7 for B1, each a lone burst. 0 for the four bursts closed with an error.
    * - ``rates``
-     - 0 to 63 at both paces. Bursts CA, CB and CD saturate at 63.
+     - 0 to 63 at both paces. Bursts C3, CA, CB, CC and CD saturate at 63.
    * - ``mixed``
-     - 0, 3, 16 (N = 16, every couple) and 31
+     - 0, 1, 16 (N = 16, every couple) and 17
    * - ``malformed``
-     - 0, 41 and 25 for the decoded bursts, 0 for the nine bursts closed with an error
+     - 0, 40 and 14 for the decoded bursts, 0 for the nine bursts closed with an error
    * - ``backpressure``, ``reset_core_load``, ``reset_switch_load``, ``fifo_full``
-     - 0 to 34 (the short case), with each reset alone while bursts load and decode
+     - 0 to 51 (the short case), with each reset alone while bursts load and decode
    * - ``reset_core_delivery``, ``reset_switch_delivery``
      - The values of the mixed case, and 0 in the abort status word after the core reset
 
