@@ -15,7 +15,7 @@ The implementation plan was reviewed against the hand-off sheet, the kit's SRAM 
 and the plan's own budgets before any design work. Each finding below gives a concrete case in
 which the plan failed, the change made to the plan, and the test or run that covers it. The
 second part lists cases raised by a later reading of the plan, with the same columns, and the
-third and fourth the reviews of releases 1.1 and 2.0. Bench runs are named by their plusargs (for example
+third to fifth the reviews of releases 1.1, 2.0 and 2.1. Bench runs are named by their plusargs (for example
 ``test=workload``), flow results by their stage.
 
 2. First review
@@ -288,3 +288,51 @@ recomputed. The review found the three faults listed in the following table.
        the goal, and the project's configuration keeps only the supply feed points.
      - ``signoff lock`` and the sign-off's power check. The lock check passes with the power
        table locked and none left in ``signoff/situla_idd.toml``.
+
+6. Release 2.1
+==============
+
+The release 2.1 changes, the reference symbol, the correlation normalized to the best state and
+the yield of an early first pass (Situla-IDD Specification, section 12), were reviewed against
+the plan. The review recomputed BEATS and the padding of every legal length and rate, ran the
+detector on full-scale and adversarial samples against the stated metric bounds, and ran the
+schedule simulation over burst lengths, rates, iteration counts and source paces, with pauses,
+closes by a later start beat and random plans of two to six bursts. It found no fault in the
+correlation or in the yield's rules, no livelock or starvation, and the three faults of the
+following table, all in the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - RATE 4 with N = 8 gives T = 19, BEATS = 6 and three padding bits at a phase without
+       parity, as does every RATE 4 length with N = 8 mod 12. The equivalence argument for
+       mutant 91 rested on no legal length reaching that path, and the padding case's lengths
+       no longer ended as the text said.
+     - Medium
+     - Section 11.2 gives the lengths that reach the path and the reason the mutant stays
+       equivalent there, and the padding case sends N = 46 and 39 with N = 48 after each.
+     - The ``clean`` case sends RATE 4 bursts of N = 8 and 32 through the path; the sign-off's
+       mutant check of the 2.1 RTL (mutant 91 survives, every bench run passes).
+   * - F2
+     - The slow-load figures of section 3.5 swept only even paces. With the budget's fills one
+       beat per 39 cycles gives 25,326 cycles, 1,095 more than alone, against the 25,115 and
+       884 stated.
+     - Low
+     - The schedule simulation sweeps every pace from 8 to 64, and section 3.5 gives its
+       figures. The limit of 25,600 still holds.
+     - ``python3 model/schedule.py`` with the budget's fills; ``make pause_bench`` runs pace 39
+       beside 14 and 28 (24,182 cycles on the RTL), and every pace from 8 to 64 passed on the
+       RTL at 24,904 cycles at worst.
+   * - F3
+     - Section 12 gave 6,942 cycles for the delay without the yield, which no setting of the
+       schedule simulation gives (7,124 with 40-cycle fills over even paces).
+     - Low
+     - Section 12 refers to section 3.5 for the figure.
+     - Section 3.5, row ``--yield-wait 0``.

@@ -528,8 +528,8 @@ FIFO, and the east port adds a constant delay of a few cycles to the latency.
 The simulation also runs two cases in which the source of the second of two bursts stops or
 slows down within that burst. In the paused load a burst of ITER 4 is followed by one of ITER 2
 whose source stops after 460 of its 512 symbol beats. In the slow load a burst of ITER 6 is
-followed by one of ITER 2 whose symbol beats come one per P cycles, for every even P from 8 to
-64, and the longest latency of the first burst over P is taken. Both cases give the latency of
+followed by one of ITER 2 whose symbol beats come one per P cycles, for every P from 8 to 64,
+and the longest latency of the first burst over P is taken. Both cases give the latency of
 the first burst in the following table. The fills of the third row are those of the pass budget
 (section 3.4).
 
@@ -545,8 +545,8 @@ the first burst in the following table. The fills of the third row are those of 
    * - ``python3 model/schedule.py``
      - 16,483
      - 16,485
-     - 26,071
-     - 40
+     - 26,098
+     - 23
    * - ``python3 model/schedule.py --fill 8``
      - 15,651
      - 15,653
@@ -555,20 +555,20 @@ the first burst in the following table. The fills of the third row are those of 
    * - ``python3 model/schedule.py --detector-fill 26 --decoder-fill 13 --readout-fill 8``
      - 15,879
      - 15,881
-     - 25,115
-     - 14
+     - 25,326
+     - 39
    * - ``python3 model/schedule.py --yield-wait 0``
      - None
      - None
-     - 32,203
-     - 52
+     - 32,726
+     - 53
 
 Without the yield (last row) the first burst of the paused load leaves no status word, because
 its next detector pass waits behind the second burst's first pass until the pause ends, and a
-slow load delays it by up to 7,124 cycles. With the yield the paused load's second burst yields
-twice. Over the paces of the slow load the first burst then leaves at most 992 cycles later
-than alone with 40-cycle fills and at most 884 cycles later with the budget's fills, which keeps
-it within the latency limit of 25,600 cycles with the budget's fills.
+slow load delays it by up to 7,647 cycles. With the yield the paused load's second burst yields
+twice. Over the paces of the slow load the first burst then leaves at most 1,019 cycles later
+than alone with 40-cycle fills and at most 1,095 cycles later with the budget's fills, which
+keeps it within the latency limit of 25,600 cycles with the budget's fills.
 
 4. Memories
 ===========
@@ -1352,10 +1352,12 @@ selected by ``+case``, ``+resume`` and ``+pace``, are listed in the following ta
      - The same, with the close while the paused burst's first pass runs again and waits,
        after the first burst's last detector pass
      - As above
-   * - ``pace``, pace 14 and 28
+   * - ``pace``, pace 14, 28 and 39
      - A burst of N = 512, rate 1/2, ITER 6, then one of ITER 2 whose symbol beats come one per
-       14 or 28 cycles
-     - Latency of the first burst behind a slow load
+       14, 28 or 39 cycles
+     - Latency of the first burst behind a slow load. Pace 14 gives the longest of the RTL
+       over every pace from 8 to 64 (24,904 cycles), and pace 39 that of the schedule
+       simulation with the budget's fills (section 3.5).
 
 The unit testbenches in ``tb/unit/`` compare the detector and the decoder with the model's bank
 images after every pass (Situla-IDD Reference Model, section 4), and run the output path with
@@ -1612,8 +1614,8 @@ here with its reason.
        yielded pass left uncounted) and ``situla_idd``. The schedule simulation carries the same
        rule.
      - A first pass that started early waited beat by beat while its load was open and kept
-       the detector from the older burst. A source that paused within a burst held that burst's
-       status word for the length of the pause, and a source slower than one beat per 8 cycles
-       delayed it by up to 6,942 cycles, past the latency limit. The workload and latency
+       the detector from the older burst. A source that paused within a burst held the older
+       burst's status word for the length of the pause, and a source slower than one beat per
+       8 cycles delayed it past the latency limit (section 3.5). The workload and latency
        figures do not change.
 

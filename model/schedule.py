@@ -20,7 +20,7 @@ PAUSE_LIMIT = 200_000
 
 # Slow load: a burst of ITER 6, then one of ITER 2 whose symbol beats come one
 # per PACES cycles
-PACES = range(8, 66, 2)
+PACES = range(8, 65)
 
 
 class Burst:

@@ -28,7 +28,7 @@ fi
 # Runs as case, resume cycle (0 for no pause) and cycles per symbol beat of
 # the second burst. The paused burst is closed by the next start beat once
 # during the first burst's detector passes and once after them.
-RUNS=${RUNS:-"pause:100000:8 pause_open:8000:8 pause_open:100000:8 pace:0:14 pace:0:28"}
+RUNS=${RUNS:-"pause:100000:8 pause_open:8000:8 pause_open:100000:8 pace:0:14 pace:0:28 pace:0:39"}
 status=0
 cd "$ROOT"
 for run in $RUNS; do

@@ -68,8 +68,10 @@ flat-timing script is needed.
 
 ## Release 2.0
 
-Release 2.0 is a full re-implementation of release 1.1 for power, drop-in for it: same
-function, clocks, outline, pins and LEF. Its sources are commit 9a21fc4.
+Release 2.0 is a full re-implementation of release 1.1 for power. It keeps the function, clocks,
+floorplan, pins and LEF of release 1.1, but its clock tree is new, so the chip must time its
+port paths again from release 2.0's own timing views (the `clk_core` register mean at the slow
+corner is about 1.3 ns later than release 1.1's). Its sources are commit 9a21fc4.
 
 **Release 2.0** is commit 9a21fc4 with run r19: `make signoff THREADS=8 SIGNOFF_RECORD=1
 SIGNOFF_RELEASE=1` from a fresh clone with an empty build folder, left alone until it ended
