@@ -327,7 +327,14 @@ if {$recover_margin ne ""} {
             return 0
         }
         set inst [sta::sta_to_db_inst [get_cells -of_objects $driver_pin]]
-        lassign [$inst getLocation] x y
+        if {[[$inst getMaster] isBlock]} {
+            # A macro's origin lies far from its pins, so the buffer starts at the pin
+            set box [[sta::sta_to_db_pin $driver_pin] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        } else {
+            lassign [$inst getLocation] x y
+        }
         lappend ::buffered $driver_name
         set index [llength $::buffered]
         insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
@@ -389,6 +396,24 @@ if {$recover_margin ne ""} {
         }
     }
     puts "slew sizing: $slew_swaps swaps"
+
+    # Capacitance at a macro output
+    # An SRAM output pin over its capacitance limit has no twin to swap in
+    # (run r20: u_fmc A_DOUT[7] at 71 fF against 64 fF), so a buffer at the
+    # pin takes the wire.
+    set macro_buffers 0
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators -digits 3
+    set report [sta::redirect_string_end]
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+        # A macro pin's bus index is no escaped name, so its brackets take one backslash
+        set pin [get_pins -quiet [string map {[ \[ ] \]} $pin_name]]
+        if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+        if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+        incr macro_buffers [buffer_at_driver $pin capacitance]
+    }
+    puts "macro output buffers: $macro_buffers"
 }
 puts "extracted timing after sizing, before routing: [slack_line]"
 
