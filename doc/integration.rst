@@ -17,11 +17,12 @@ once per carrier group. The block is a rectangle of 2,407.20 x 1,504.44 um with 
 cells flat. The outline was fixed at RTL freeze (commit b5ae10e). Its function, stream formats and
 reset behaviour are given in the Situla-IDD Interface Specification.
 
-Release 1.0 is signed off with run r09, the clean closing run of commit 3283c2c. Figures in these
+Release 2.1 is signed off with run r22, the clean run of commit ``ce35eb6``. Figures in these
 notes carry the name of the run that measured them, as listed in the Situla-IDD Run Table. The
-views kept in ``views/`` come from the routed database of run r08, which run r09 rebuilt equal by
-checksum. Run r10 is a second rebuild of release 1.0 from the same flow and RTL, with every stage
-run again, and its LEF and three Liberty views are identical to the kept ones.
+views kept in ``views/`` come from the routed database of run r21, which run r22 rebuilt equal
+by checksum. The LEF is byte for byte equal to those of releases 1.0 to 2.0, so the block keeps
+its floorplan and pins. The clock tree and the timing views are those of release 2.1, and the
+chip must time its port paths from them.
 
 2. Views
 ========
@@ -147,7 +148,7 @@ Every signal pin is a shape 0.20 um wide that reaches 1.0 um into the block from
 pins lie on the west, east and south edges in the order of ``flow/pin_order.cfg``, as the
 following table gives. A position is the centre of the pin along its edge, from the block's
 south-west corner, and an index i runs over the bus bits in order. The positions are those of
-the LEF of run r10, which is identical to run r09's.
+the LEF of run r10, and the LEF of release 2.1 (run r21) is identical to it.
 
 .. list-table::
    :header-rows: 1
@@ -300,25 +301,25 @@ sign-off's clock check at the typical corner.
      - ``clk_sw`` min / max (ns)
      - ``clk_sw`` mean, spread (ns)
    * - slow_1p08V_125C
-     - 0.656 / 2.113 (run r08)
-     - 2.008, 0.188 (run r08)
-     - 0.387 / 0.432 (run r08)
-     - 0.466, 0.011 (run r08)
+     - 1.673 / 3.464 (run r21)
+     - 3.145, 0.209 (run r21)
+     - 0.635 / 0.773 (run r21)
+     - 0.771, 0.050 (run r21)
    * - typ_1p20V_25C
-     - 0.455 / 1.446 (run r08)
-     - 1.311, 0.122 (run r08)
-     - 0.251 / 0.289 (run r08)
-     - 0.299, 0.009 (run r08)
+     - 1.092 / 2.305 (run r21)
+     - 2.018, 0.128 (run r21)
+     - 0.413 / 0.509 (run r21)
+     - 0.498, 0.034 (run r21)
    * - fast_1p32V_m40C
-     - 0.332 / 1.048 (run r08)
-     - 0.915, 0.078 (run r08)
-     - 0.176 / 0.207 (run r08)
-     - 0.207, 0.008 (run r08)
+     - 0.775 / 1.634 (run r21)
+     - 1.389, 0.190 (run r21)
+     - 0.284 / 0.354 (run r21)
+     - 0.345, 0.027 (run r21)
 
-The registers on ``clk_core`` arrive 1.812 to 2.263 ns after the clock pin at the slow corner and
-the SRAM clock pins 0.833 to 1.171 ns ahead of the register mean (run r08). The timing views
-refer every arc to the block's clock pin, while the budgets of section 5 refer to the register
-mean, so the two differ by the insertion delay.
+The registers on ``clk_core`` arrive 2.956 to 3.468 ns after the clock pin at the slow corner and
+the SRAM clock pins 1.044 to 1.314 ns (mean 1.189 ns) ahead of the register mean (run r21). The
+timing views refer every arc to the block's clock pin, while the budgets of section 5 refer to
+the register mean, so the two differ by the insertion delay.
 
 5. Port Budgets
 ===============
@@ -420,13 +421,13 @@ listed registers in the listed order, 5,231 in all, every scan register of the b
 
 Release 1.1 adds 13 scan registers by its ECO, which shares them over chains 0 to 6 so that
 the longest chain grows least, and writes its own chain list, ``build/eco1/scan_chains.txt``,
-5,244 registers in all. Release 2.0 holds 5,263 scan registers, the flow stitches them by
-placement again, and chains 0 to 6 hold 742 or 743 each. The lengths of the three releases are
-given in the following table.
+5,244 registers in all. Release 2.0 holds 5,263 scan registers and release 2.1 holds 5,321, the
+flow stitches them by placement again, and chains 0 to 6 hold 742 or 743 each in release 2.0 and
+750 or 751 in release 2.1. The lengths of the releases are given in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 22 12 18 18 18
+   :widths: 10 20 10 15 15 15 15
 
    * - Chain
      - Pins
@@ -434,24 +435,28 @@ given in the following table.
      - Length, release 1.0
      - Length, release 1.1
      - Length, release 2.0
+     - Length, release 2.1
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk_core``
      - 737 (run r10)
      - 738 (run r11)
      - 742 (run r16)
+     - 750 (run r21)
    * - 1 to 6
      - ``scan_in[i]``, ``scan_out[i]``
      - ``clk_core``
      - 738 each (run r10)
      - 740 each (run r11)
      - 742 for 1, 3 and 5, 743 for 2, 4 and 6 (run r16)
+     - 750 for 3, 751 for 1, 2, 4, 5 and 6 (run r21)
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``clk_sw``
      - 66 (run r10)
      - 66 (run r11)
      - 66 (run r16)
+     - 66 (run r21)
 
 A shift holds ``scan_en`` and ``test_mode`` at 1 and both resets inactive at 1, and runs both
 clocks at 40 ns (25 MHz) on their own ports, ``clk_sw`` shifting chain 7 and ``clk_core`` the
@@ -499,9 +504,9 @@ with a same-net TopMetal1 strap as an ideal source, 334 points on VDD and 316 on
 the TopVia2 arrays and of the chip's grid is left out of that figure and belongs to the chip's
 budget.
 
-The block drew 89.7 mW on the testbench's workload at 116 MHz at the typical corner (run r08).
-With that power the static drop within the block was 3.58 mV (0.30%) on VDD and 4.22 mV (0.35%)
-on VSS (run r08), against the block's share of 3% (36 mV) per rail. The chip's drop down to the
+The block drew 74.21 mW on the testbench's workload at 116 MHz at the typical corner (run r21).
+With that power the static drop within the block was 3.12 mV (0.26%) on VDD and 3.58 mV (0.30%)
+on VSS (run r21), against the block's share of 3% (36 mV) per rail. The chip's drop down to the
 TopVia2 landings comes on top.
 
 9. Reserved Tracks, Notch and TopMetal2

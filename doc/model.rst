@@ -407,7 +407,7 @@ PEN = 12 and the channel of the test cases, in four processes unless ``--jobs`` 
 number. Eb/N0 is the energy per information bit over the noise density, which for this
 configuration equals Es/N0 per DQPSK symbol, because 1,024 information bits travel in 1,024
 symbols. The channel BER is that of a plain differential hard detector on the same samples. The
-run ``python3 model/ber.py --jobs 6`` took 73 s, with other jobs loading the machine, and gave
+run ``python3 model/ber.py --jobs 5`` took 79 s, with other jobs loading the machine, and gave
 the results below.
 
 .. list-table::
@@ -422,31 +422,31 @@ the results below.
    * - 4.0
      - 1.31e-01
      - 1.15e-01
-     - 3.32e-02
-     - 3.92e-01
+     - 3.29e-02
+     - 4.25e-01
    * - 4.5
-     - 1.15e-01
-     - 7.78e-02
-     - 2.43e-03
-     - 6.67e-02
+     - 1.16e-01
+     - 7.39e-02
+     - 8.79e-04
+     - 5.00e-02
    * - 5.0
-     - 9.96e-02
-     - 3.92e-02
+     - 9.95e-02
+     - 4.12e-02
      - 0
      - 0
    * - 5.5
-     - 8.65e-02
-     - 2.09e-02
+     - 8.56e-02
+     - 1.84e-02
      - 0
      - 0
    * - 6.0
-     - 7.32e-02
-     - 6.82e-03
+     - 7.27e-02
+     - 6.32e-03
      - 0
      - 0
    * - 7.0
-     - 5.09e-02
-     - 7.24e-04
+     - 4.97e-02
+     - 7.32e-04
      - 0
      - 0
 

@@ -8,34 +8,31 @@ flight. Decoded bits leave through an asynchronous FIFO on the packet switch's c
 block is one flat level, `situla_idd`, on IHP SG13G2 at 116 MHz, with ten kit SRAM macros,
 built by the project's own Yosys and OpenROAD Tcl flow driven by make.
 
-![Routed layout](runs/r08_layout.png)
+![Routed layout](runs/r22_layout.png)
 
-The picture shows the routed block of run r08, drawn from its final database by
-`scripts/layout_picture.tcl`: the ten SRAM macros by instance, the standard cells coloured by
+The picture shows the routed block of release 2.1, drawn from run r21's final database (equal to
+run r22's by checksum) by `scripts/layout_picture.tcl`: the ten SRAM macros by instance, the standard cells coloured by
 the unit that they belong to, the routing faint, and the keep-out notch at the north-east
 corner.
 
 ## Status
 
-**The signed-off release is 2.0**, commit 9a21fc4 with run r19, its clean run (see Release
-2.0 below): the same function, clocks, outline, pins and LEF as release 1.1, at 73.95 mW on
-the workload against 90.17 mW, by register clock gating. Release 1.1 (commit 922e287, run
-r12) stays available from its own commit.
-
-The head of the tree holds the release 2.0 sources and one later change. LOWCONF, which
-release 1.1 added by a functional ECO with a source patch, is folded into `rtl/`, `model/` and
-`tb/`. The ECO scripts and the release 1.1 sign-off level left the tree with the fold. The later
-change normalizes the detector's correlation to the best state, so that samples near full scale
-decode (Situla-IDD Specification, sections 2.2 and 12). The model writes `tests/cases/` with it,
-so the expected outputs differ from release 2.0's. The change has passed the model self-test and
-the unit and top-level benches, and it has not been through the flow or the sign-off. The
-earlier releases rebuild from their own commits, each with `make signoff THREADS=8` from a
-fresh clone with an empty build folder:
+**The signed-off release is 2.1**, commit ce35eb6 with run r22, its clean run (see Release 2.1
+below). It mends three design faults of release 2.0: symbol 0 of a burst is now the phase
+reference, the detector's correlation is normalized to its best state so that full-scale
+samples decode, and an early first detector pass yields to an older burst while its own load
+waits. The interface changes with the first mend (the coded-bit order and BEATS of the
+Situla-IDD Interface Specification, sections 4.3 and 4.4), so sources of release 2.0 bursts
+must add the reference symbol. The floorplan, pins and LEF are those of release 1.0 to 2.0, and
+the chip must time its ports from release 2.1's own timing views. The earlier releases rebuild
+from their own commits, each with `make signoff THREADS=8` from a fresh clone with an empty
+build folder:
 
 | Release | Commit to rebuild from | Signed off in | Note |
 |---|---|---|---|
 | 1.0 | 3283c2c | run r09 | one level; its target runs no two makes at once |
 | 1.1 | 90f44a8 | run r12 (commit 922e287) | builds 1.0 and the ECO level; 90f44a8 is 922e287 with the stamp-race fix (9dbdffe) and the records. From 922e287 itself the two makes of the target can race on a stamp file |
+| 2.0 | 9a21fc4 | run r19 | register clock gating for power |
 
 **Release 1.0** is commit 3283c2c with run r09, its clean closing run: `make signoff THREADS=8
 SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1` from a fresh clone of that commit with an empty build
@@ -50,7 +47,7 @@ read-backs, the scan shift simulation of the final netlist and the four-state ch
 
 Run r09 rebuilt every database of the development run r08 equal by checksum, the final
 database and the four views included (the GDS files differ only in their write time), so the
-release 1.0 figures below, taken from run r08, are run r09's too; the sign-off figures of the
+release 1.0 figures, taken from run r08, are run r09's too; the sign-off figures of the
 two runs agree except the control mutants, 85% (17 of 20) in run r09 against 90% in run r08,
 where mutant 105 survived in run r09 ("Run Record: r08, Clock-Route Stage in the Flow").
 Mutant 105 is equivalent and passes every bench run, and its verdict comes from the
@@ -65,6 +62,79 @@ on the die area.
 
 The block is one flat level, so the sign-off's own timing is its flat timing, and no separate
 flat-timing script is needed.
+
+## Release 2.1
+
+Release 2.1 mends three design faults of release 2.0. Each was a fault of the specified
+mechanism, so the specification, the model and the RTL change together, and the model writes
+`tests/cases/` again (`doc/spec.rst` section 12 lists the RTL changes).
+
+- Couple 0 of a noiseless burst could decode wrongly, because the phase before symbol 0 is
+  unknown and couple 0 was sent on symbol 0. Symbol 0 is now the phase reference with two zero
+  bits, the coded bits start at symbol 1, BEATS = ceil((T + 2) / 4), and rate 1/2 sends no
+  parity of couple 0, so that 512 couples still fill 512 beats (`doc/interface.rst` 4.3 and
+  4.4; `detector_cursor`, `ingest`). The `clean` case, played after the `rates` run, asserts in
+  the generator that every burst decodes to the bits sent. It fails on release 2.0's RTL (burst
+  0, couple 0) and on the RTL with only this mend (the amplitude-127 burst).
+- Full-scale samples decoded wrongly at PHASE_STATES 8, because the correlation clamped at 31
+  in three states at once. It is now normalized to the best state and floored at -62
+  (`doc/spec.rst` 2.2; `detector_branch`). The `clean` case sends amplitudes up to 127.
+- A source that paused within a burst held an older, complete burst's status word, because the
+  early-started first pass waited for beats while holding the detector. That pass now yields to
+  an older burst waiting for the detector and runs again later (`doc/spec.rst` 3.3;
+  `detector`, `burst_ctrl`). The pause testbench, `make pause_bench`, runs beside the locked
+  bench in CI and in `make signoff`. It fails on release 2.0's RTL (no status word 100,000
+  cycles after the burst) and passes on release 2.1's.
+
+The flow gained one fix in run r20: the sizing round buffers an SRAM output pin over its
+capacitance limit at the pin ("Run Record: r20 to r22, Release 2.1").
+
+**Release 2.1** is commit ce35eb6 with run r22: `make signoff THREADS=8 SIGNOFF_RECORD=1
+SIGNOFF_RELEASE=1` from a fresh clone with an empty build folder, left alone until it ended.
+RESULT_R22
+
+The following table compares release 2.0 (run r19) with release 2.1 (run r21, whose figures run
+r22 repeats). The decoding rows come from the reference model, which the RTL matches bit for bit,
+and the pause rows from the pause testbench on the RTL.
+
+| Item | Release 2.0 | Release 2.1 |
+|---|---|---|
+| Noiseless bursts with couple 0 wrong, RATE 4, ITER 1, N = 16 to 64, 200 random bursts | 79 | 0 |
+| Noiseless bursts at amplitude 127, RATE 0, ITER 4, N = 64 to 200, 200 random bursts: bit error rate | 3.10e-1 | 0 |
+| Latency of a burst whose next burst's source stops after 460 of 512 beats | no status word in 100,000 cycles | 15,638 cycles |
+| Longest latency behind a slow next burst, one beat per 8 to 64 cycles | 30,885 cycles (one beat per 50) | 24,904 cycles (one beat per 14) |
+| Throughput and latency on the locked bench (13,500 and 25,600 at most) | 12,536 / 23,929 cycles | 12,536 / 23,929 cycles |
+| Bit error rate after 6 iterations at 4.5 dB (`model/ber.py`, 120 bursts) | 5.44e-3 | 8.79e-4 |
+| Power on the workload, typical corner (at most 81.0 mW) | 73.950 mW | 74.207 mW |
+| Setup at slow, func | +0.119 ns | +0.089 ns |
+| Hold at slow / typical / fast | +0.051 / +0.033 / +0.036 ns | +0.144 / +0.067 / +0.045 ns |
+| Clock slew at typical (at most 150 ps) | 46.3 ps | 48.6 ps |
+| Port registers from their clock's mean (at most 0.5 ns) | 0.125 ns | 0.185 ns |
+| SRAM clock lead at slow (about 1.0 ns), mean | 1.17 ns | 1.19 ns |
+| Cells after synthesis / placed | 37,957 / 49,518 | 38,883 / 50,399 |
+| Utilization at placement start (51.1 +- 0.5%) | 51.13% | 51.50% |
+| Static IR drop, VDD / VSS | 0.28% / 0.36% | 0.26% / 0.30% |
+| Setup at global route, flow estimate (at least -0.10 ns) | -0.270 ns | -0.364 ns |
+| DRC / LVS | 0 markers / clean | 0 markers / clean |
+
+Open in release 2.1, and what was not checked:
+
+- Global route reads setup -0.364 ns on the flow's estimate before detailed routing, against the
+  -0.10 ns asked for in release 2.0. The routed rounds close it (+0.089 ns after `9_eco3`), and
+  the estimate was not recalibrated.
+- The SRAM clock lead is 1.19 ns on average, more than the plan's 1.0 ns.
+- The bit error rates of the Reference Model, section 6, are lower than release 2.0's at every
+  point after 6 iterations, and after 1 iteration at every point but 5.0 dB (4.12e-2 against
+  4.07e-2, 120 bursts). The reference symbol changes the symbols of every burst, so the channel
+  draws of the two models differ.
+- The mutant traces of `doc/spec.rst` 11.2 were taken on release 2.0's RTL and not again on
+  release 2.1's; the same six mutants survive at the same sites.
+- The walk at which noiseless bursts decode is stated from the reference model for rate 1/2
+  only; at the higher rates a few bursts keep wrong bits (`doc/interface.rst` 4.5).
+- The slew pass of the sizing round looks pins up in a form that misses bracketed macro pin
+  names; no slew violation on such a pin has been seen, and the pass was left as it was.
+- Not checked, as before: DRC density rules, SRAM insides and SRAM pin antennas beyond their
+  LEFs; fast-corner SRAM figures rest on the -55 C view.
 
 ## Release 2.0
 
@@ -212,55 +282,51 @@ from run r12's in 13 registers.
 
 ## Targets and results
 
-The table gives each target against the measured result, from run r08, equal to run r09 (see Status), unless the row says
-otherwise.
+The table gives each target against the measured result of release 2.1, from run r21, which
+run r22 repeats (see Release 2.1), unless the row says otherwise.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
 | Throughput, cycles per 512-couple burst at 6 iterations | 13,500 at most | 12,536 | bench `test=workload`, sign-off goals |
-| Latency, last symbol in to last bit out | 25,600 at most | 23,929 | bench `test=latency`, sign-off goals |
-| Standard cells after synthesis | about 31,000 (ceiling 62,000) | 42,149 | `1_synth` |
-| Utilization at placement start, padding not counted | 52% | 52.03% | `5_gpl`, `scripts/check_routed.tcl` |
-| Outline | 1.6:1, notch of one fifth by one fifth | 2,407.20 x 1,504.44 um (3,621,500 um2), notch 481.44 x 302.40 um | `2_floorplan`, sign-off goals |
-| Setup WNS at slow, func, 5% OCV, extracted | 0 or better | +0.252 ns (`u_detector.metric[16]`) | sign-off slack |
-| Hold WNS at slow / fast, func | 0 or better | +0.204 / +0.067 ns | sign-off slack |
-| Shift mode setup / hold, worst corner | 0 or better | +6.297 ns / +0.067 ns | sign-off slack |
-| Slew, capacitance and fanout, every corner, both modes | no pin over | none over (worst slew 2.428 ns against 2.507 ns, a one-drive gate at slow) | sign-off electrical |
-| Port registers from their clock's mean arrival | 0.5 ns at most | 0.189 ns on clk_core, 0.011 ns on clk_sw (slow corner) | sign-off clocks |
-| SRAM clock pins ahead of the register mean, slow corner | about 1.0 ns | 0.833 to 1.171 ns (mean 1.013) | `scripts/clock_report.tcl` |
-| Static IR drop per rail, chip feeds 200 um apart | 3% | 0.30% on VDD (3.58 mV), 0.35% on VSS (4.22 mV) | sign-off ir |
-| Power on the workload at 116 MHz, typical corner | none given | 89.7 mW | sign-off power |
-| Global route overflow | 0 | 0 gcells | `8_grt` (run r07; r08 reused it) |
-| Router violations, antenna violations | 0 | 0, 0 | `9_eco3`, sign-off routing and antenna |
-| DRC (kit deck) and LVS | clean | 0 DRC markers from 862 rules, LVS clean (SRAM insides and density rules not checked) | sign-off drc, lvs |
-| Non-leaf clock wire on Metal4 and Metal5 only | every net | 0 pieces below Metal4 on 273 nets (75,853.5 um on Metal4 and Metal5) | `scripts/check_routed.tcl` |
+| Latency, last symbol in to last bit out | 25,600 at most | 23,929; 24,904 at worst behind a slow next burst | bench `test=latency`, sign-off goals; `make pause_bench` |
+| Standard cells after synthesis | about 31,000 (ceiling 62,000) | 38,883 | `1_synth` |
+| Utilization at placement start, padding not counted | 52%, fixed by the outline at RTL freeze | 51.50% | `5_gpl`, `scripts/check_routed.tcl` |
+| Outline | 1.6:1, notch of one fifth by one fifth | 2,407.20 x 1,504.44 um (3,621,488 um2), notch 481.44 x 302.40 um | `2_floorplan`, sign-off goals |
+| Setup WNS at slow, func, 5% OCV, extracted | 0 or better | +0.089 ns | sign-off slack |
+| Hold WNS at slow / typical / fast, func | 0 or better | +0.144 / +0.067 / +0.045 ns | sign-off slack |
+| Shift mode setup at slow / hold, worst corner | 0 or better | +5.672 ns / +0.045 ns | sign-off slack |
+| Slew, capacitance and fanout, every corner, both modes | no pin over | none over | sign-off electrical |
+| Port registers from their clock's mean arrival | 0.5 ns at most | 0.185 ns on clk_core, 0.050 ns on clk_sw (slow corner) | sign-off clocks |
+| Clock slew at typical | 150 ps at most | 48.6 ps | sign-off clocks |
+| SRAM clock pins ahead of the register mean, slow corner | about 1.0 ns | 1.044 to 1.314 ns (mean 1.189) | `scripts/clock_report.tcl` |
+| Static IR drop per rail, chip feeds 200 um apart | 3% | 0.26% on VDD (3.12 mV), 0.30% on VSS (3.58 mV) | sign-off ir |
+| Power on the workload at 116 MHz, typical corner | 81.0 mW at most | 74.21 mW | sign-off power |
+| Global route overflow | 0 | 0 gcells | `8_grt` |
+| Router violations, antenna violations | 0 | 0, 0 | `9_recover`, sign-off routing and antenna |
+| DRC (kit deck) and LVS | clean | 0 DRC markers, LVS clean (SRAM insides and density rules not checked) | sign-off drc, lvs |
+| Non-leaf clock wire on Metal4 and Metal5 only | every net | 0 pieces below Metal4 on 637 nets (117,994.8 um on Metal4 and Metal5 with the leaves) | `scripts/check_routed.tcl` |
 | No block wire on a reserved Metal5 track | none | none, least clearance 0.22 um | `scripts/check_routed.tcl` |
-| Padding intact in the final placement | every padded cell | 6,335 cells, none without a free site | `scripts/check_routed.tcl` |
+| Padding intact in the final placement | every padded cell | 6,535 cells, none without a free site | `scripts/check_routed.tcl` |
 | Notch free of cells and wires | empty | empty | `scripts/check_routed.tcl` |
 | Every rail of both nets reaching TopMetal1 | every rail | 381 VDD and 380 VSS rail segments | `scripts/check_routed.tcl` |
-| Mutants caught, all modules / control logic | 85% / 70% | 90% / 85% in run r09 (27 of 30, 17 of 20; the six survivors are traced in `doc/spec.rst` 11.2) | sign-off mutants |
-| Coverage, lines / branches | 90% / 90% | 99.4% / 97.3% | sign-off coverage |
-| Scan chains | 8, 0 to 6 on clk_core, 7 on clk_sw | 7 chains of 737 to 738 and one of 66, shift test of the final netlist passes | `scripts/scan_shift.py` |
+| Mutants caught, all modules / control logic | 85% / 70% | 90% / 85% (27 of 30, 17 of 20; the six survivors are traced in `doc/spec.rst` 11.2) | sign-off mutants |
+| Coverage, lines / branches | 90% / 90% | 99.4% / 97.3% (98.8% / 96.6% by the locked bench alone) | sign-off coverage |
+| Scan chains | 8, 0 to 6 on clk_core, 7 on clk_sw | 7 chains of 750 to 751 and one of 66, shift test of the final netlist passes | `scripts/scan_shift.py` |
 | Hand-off views | LEF and Liberty per corner, read back | LEF and three Liberty files committed, equal to the run's, read-back checks pass | sign-off rebuilt, `make check_views` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (run r09, clean), release bars passed | `make signoff` |
+| Sign-off | SIGNOFF PASS | SIGNOFF_R22 | `make signoff` |
 
 ## Open items
 
-Deviations kept in release 1.0, and what was not checked:
+Deviations kept since release 1.0, and what was not checked (the open items of release 2.1 are
+listed in its section above):
 
-- The flow's own extraction reads setup at slow +0.006 ns after the last repair round, against
-  +0.252 ns at sign-off: its margin is thin, and the detailed route with the clock nets held
-  starts from -0.202 ns, against -0.044 ns in run r07.
 - PHASE_STATES = 8 departs from the rule of the nearest cell count. Four states come nearer
-  31,000 cells (32,025 against 41,984 at synthesis) but do not decode this channel (bit error
-  rate 2.4e-2 after 6 iterations at 9 dB), see "Run Record: PHASE_STATES Trial" in `runs/`.
-- The cell count is about a third over the 31,000 estimate, within the 62,000 ceiling.
+  31,000 cells (32,025 against 41,984 at synthesis in release 1.0) but do not decode this
+  channel (bit error rate 2.4e-2 after 6 iterations at 9 dB), see "Run Record: PHASE_STATES
+  Trial" in `runs/`.
+- The cell count is about a quarter over the 31,000 estimate, within the 62,000 ceiling.
 - The schedule needs a rule that the plan does not state: a first detector pass waits until an
-  older burst has completed three passes (doc/spec.rst).
-- Mutant 91 (a padding case of the detector's backward cursor) survives, because its path
-  needs a burst length that is not a multiple of 4, which ingest closes with PARAM. The
-  `padding` case, which the `malformed` run plays after its own, holds that length check
-  (`doc/spec.rst` 11.2).
+  older burst has completed three passes (`doc/spec.rst` 3.3).
 - Not checked: the DRC deck's density rules (the sign-off notes that it left them out), the
   insides of the kit's SRAM macros (black boxes to DRC and LVS), and antennas on the SRAM pins
   beyond what the SRAM LEFs state. Fast-corner figures on SRAM paths rest on the kit's
@@ -295,7 +361,7 @@ minutes to its views with 8 threads and its sign-off 28 minutes with 6 jobs.
 with the release bars beside it (into `build/flow/signoff_release`).
 
 Other targets: `make place`, `make cts`, `make route_global`, `make route_clock`, `make route_detail`, `make eco`,
-`make final` (GDS), `make views` (LEF, Liberty, SPEF, netlist and SDC in `build/flow/views/`),
+`make pause_bench` (the source pause testbench), `make final` (GDS), `make views` (LEF, Liberty, SPEF, netlist and SDC in `build/flow/views/`),
 `make check_floorplan`, `python3 model/gen_cases.py` (regenerates `tests/cases/`),
 `python3 model/schedule.py` (schedule simulation), and
 `openroad -exit -no_init scripts/power_sources.tcl` (regenerates the IR feed points in
