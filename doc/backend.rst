@@ -377,6 +377,11 @@ gives. The run records of runs r13, r14, r16, r17 and r18 give the figures behin
        their next weaker twin while the slack stays above it. Drivers of nets within 10% of a
        cell's slew limit are restored, hold is repaired again at both corners, and the changed
        nets are rerouted. ``flow/finish.tcl`` reads this stage.
+   * - ``9_eco3``
+     - From release 2.1, an SRAM output pin over its capacitance limit gets an
+       ``sg13g2_buf_4`` at the pin, which legalization places beside the macro's pin edge. In
+       run r20 ``u_fmc`` pin ``A_DOUT[7]`` carried 71.4 fF against 64 fF at the slow corner,
+       and the sign-off's electrical check failed on it.
    * - Inserted buffers
      - Each inserted buffer's net has a base name of its own, because cells and nets are
        numbered from one counter and a buffer could take an earlier net's name.

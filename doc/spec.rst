@@ -1087,6 +1087,8 @@ multiplexers and merged cells, and the netlist starts placement at 51.14% (37,97
 synthesis), 0.86 points below 52% and outside the band of 52 +- 0.5 that the check held
 before. The check now holds the utilization at placement start within 0.5 points of 51.1%, the
 figure of the gated netlist, which ``flow/config.mk`` sets as ``PLACE_START_UTILIZATION``.
+Release 2.1's netlist (38,883 cells after synthesis) starts placement at 51.50%, inside that
+band.
 
 .. list-table::
    :header-rows: 1
