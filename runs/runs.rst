@@ -193,6 +193,33 @@ sign-off's own. Area is the standard-cell area after the stage.
      - 0
      - 0
      - 788,230
+   * - r20
+     - 2a432f1, release 2.1 RTL
+     - sign-off FAIL (28 passed): electrical (``u_fmc`` ``A_DOUT[7]`` at 71.4 fF against 64 fF) and rebuilt (views not yet committed); own checks pass
+     - +0.089
+     - 0.000
+     - +0.045
+     - 0
+     - 0
+     - 796,522
+   * - r21
+     - r20's build from ``9_eco3`` with the flow of e172714
+     - sign-off 29 passed, failed only on rebuilt (views not yet committed); record written
+     - +0.089
+     - 0.000
+     - +0.045
+     - 0
+     - 0
+     - 796,531
+   * - r22
+     - ce35eb6, clean run of release 2.1
+     - sign-off PASS (30 passed) and PASS with the release bars (31 passed); own checks pass inside the target; every database equal to run r21's
+     - +0.089
+     - 0.000
+     - +0.045
+     - 0
+     - 0
+     - 796,531
 
 The records are "Run Record: r01 to r03, Placement", "Run Record: r04, Clock Trees and Global
 Route", "Run Record: r04, Routed Repair and Full Sign-Off", "Run Record: r05, Global-Route
@@ -200,6 +227,6 @@ Repair Crash", "Run Record: r06, Full Run at RTL Freeze", "Run Record: r07, Full
 "Run Record: r07, Clock-Layer Attempts", "Run Record: r08, Clock-Route Stage in the Flow",
 "Run Record: r10 to r12, Release 1.0 Rebuilt and the ECO", "Run Record: r13, Release 2.0
 Baseline", "Run Record: r14, First Layout of the Gated RTL", "Run Record: r16, Gated RTL through
-Sign-Off", "Run Record: r18, Leaf Split by Span and Pin Clearance", "Run Record: r19, Release 2.0" and
+Sign-Off", "Run Record: r18, Leaf Split by Span and Pin Clearance", "Run Record: r19, Release 2.0", "Run Record: r20 to r22, Release 2.1" and
 "Run Record: PHASE_STATES Trial",
 all in this folder.

@@ -91,7 +91,15 @@ capacitance limit at the pin ("Run Record: r20 to r22, Release 2.1").
 
 **Release 2.1** is commit ce35eb6 with run r22: `make signoff THREADS=8 SIGNOFF_RECORD=1
 SIGNOFF_RELEASE=1` from a fresh clone with an empty build folder, left alone until it ended.
-RESULT_R22
+The sign-off gave `SIGNOFF PASS situla_idd: 30 passed; not applicable: frozen, levels, faults,
+record` (the record was written to `runs/signoff.csv`, equal to the committed file), and the
+release run beside it `SIGNOFF PASS situla_idd: 31 passed; not applicable: frozen, levels,
+faults`. Every own check ran inside the target and passed, and make exited 0: the routed rules
+and their 6 planted faults, the floorplan and scan check on the final database, the clock
+report, the LEF and Liberty read-backs (the LEF byte for byte equal to release 2.0's) and their
+7 planted faults, the pause testbench, the scan shift of the final netlist and the four-state
+check. Every database of run r22, from synthesis to the final database and the views, equals
+run r21's by checksum. The flow took 65 minutes to its views and the sign-off 27 minutes.
 
 The following table compares release 2.0 (run r19) with release 2.1 (run r21, whose figures run
 r22 repeats). The decoding rows come from the reference model, which the RTL matches bit for bit,
@@ -313,7 +321,7 @@ run r22 repeats (see Release 2.1), unless the row says otherwise.
 | Coverage, lines / branches | 90% / 90% | 99.4% / 97.3% (98.8% / 96.6% by the locked bench alone) | sign-off coverage |
 | Scan chains | 8, 0 to 6 on clk_core, 7 on clk_sw | 7 chains of 750 to 751 and one of 66, shift test of the final netlist passes | `scripts/scan_shift.py` |
 | Hand-off views | LEF and Liberty per corner, read back | LEF and three Liberty files committed, equal to the run's, read-back checks pass | sign-off rebuilt, `make check_views` |
-| Sign-off | SIGNOFF PASS | SIGNOFF_R22 | `make signoff` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (run r22, clean), release bars passed | `make signoff` |
 
 ## Open items
 
