@@ -364,12 +364,25 @@ the phase before symbol 0 is unknown to the block. The reference and padding sym
 modulated like data symbols.
 
 The block tracks a slow random walk of the carrier phase. In the channel of the Situla-IDD
-Reference Model, section 6, at amplitude 40 and PEN 12 without noise, bursts of N = 8 to 512
-with walks of 0.005, 0.01, 0.02, 0.03 and 0.04 rad per symbol (the standard deviation of a
-normal step) decoded without error at rate 1/2 with ITER 1, 2, 4 and 6, in 300 random bursts
-per walk and ITER. At the higher rates walks of 0.02 and 0.03 rad per symbol left a few wrong
-bits in some bursts (up to 17 of 300, at rate 6/7 and ITER 1), so the decoded bits are not
-assured there.
+Reference Model, section 6, at amplitude 40 and PEN 12 without noise, with the phase before
+symbol 0 uniform over the circle and a normal phase step per symbol whose standard deviation is
+the walk, random rate 1/2 bursts of N = 8 to 512 decoded without error at walks of 0.02, 0.03
+and 0.04 rad per symbol with ITER 1, 2, 4 and 6, and at 0.01 rad per symbol with ITER 2, 4 and
+6, in 15,000 bursts per walk; at 0.01 rad per symbol with ITER 1 one burst of the 15,000 kept
+one wrong bit. Slower walks, of 0.001 to 0.005 rad per symbol, left wrong bits in about one rate
+1/2 burst in 1,100 with ITER 1, one in 4,000 with ITER 2, one in 12,000 with ITER 4 and one in
+20,000 with ITER 6, so the decoded bits are not assured there either. A wrong rate 1/2 burst
+kept 1 to 173 wrong bits, and in each the carrier phase before symbol 0 lay within 9.1 degrees
+of the midpoint between two of the detector's eight phase states. Near such a midpoint the two
+neighbouring states fit the samples almost equally well, and a slow walk keeps the phase there
+for many symbols. This belongs to the detector's phase trellis of PHASE_STATES = 8 states
+(Situla-IDD Specification, section 2.2), which the block's function fixes.
+
+The higher rates carry less parity, and the decoded bits are not assured at any walk there. In
+1,000 bursts per walk and rate, at walks of 0.002, 0.005, 0.01, 0.02, 0.03 and 0.04 rad per
+symbol, rate 2/3 decoded without error at 0.02 to 0.04 rad per symbol and left wrong bits in up
+to 6 bursts at the slower walks; rates 3/4, 4/5 and 6/7 left wrong bits at every walk with
+ITER 1, most at rate 6/7 with 0.01 rad per symbol: 67 bursts with ITER 1 and 45 with ITER 6.
 
 5. East Port
 ============

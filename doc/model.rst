@@ -61,6 +61,8 @@ The model consists of the files listed in the following table.
      - Cycle-by-cycle simulation of the pass schedule and the west port
    * - ``ber.py``
      - Bit error rate against Eb/N0
+   * - ``walk.py``
+     - Noiseless bursts under a slow phase walk, wrong bursts per walk and ITER
    * - ``selftest.py``
      - Checks of the model itself
 
@@ -456,6 +458,110 @@ of 0.325 at 9 dB after 6 iterations). With four states a state step equals a qua
 carrier midway between two states makes the symbol values d and d + 1 equally likely at no
 penalty. Without phase walk, a burst whose carrier rests within 0.04 rad of the midpoint
 between two states (pi/4) loses about a quarter of its bits even after 6 iterations.
+
+``python3 model/walk.py`` sends noiseless bursts through the same channel with a carrier phase
+walk and decodes each at ITER 1, 2, 4 and 6. Every burst draws its N (a multiple of 4 from 8 to
+512, not a multiple of 7), interleaver parameters that give a permutation, tag, information
+bits and phase before symbol 0 (uniform over the circle) from a generator seeded by its walk and
+index, at RATE 0, PEN 12 and amplitude 40. The script prints the bursts with at least one wrong
+information bit for each walk and ITER, then each wrong burst with its start phase and its
+distance from the nearest midpoint between two of the eight phase states. The table gives its
+default sweep, 15,000 bursts per walk, which took about 90 minutes in 14 processes. A burst
+depends only on its walk and index, so the sweep may run in parts, such as
+``python3 model/walk.py --jobs 14 --fast ""`` and ``python3 model/walk.py --jobs 14 --slow ""``,
+which draw the bursts of one whole run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Walk (rad per symbol)
+     - ITER 1
+     - ITER 2
+     - ITER 4
+     - ITER 6
+   * - 0.001
+     - 11
+     - 4
+     - 4
+     - 3
+   * - 0.002
+     - 27
+     - 7
+     - 1
+     - 0
+   * - 0.003
+     - 9
+     - 3
+     - 0
+     - 0
+   * - 0.005
+     - 6
+     - 1
+     - 0
+     - 0
+   * - 0.01
+     - 1
+     - 0
+     - 0
+     - 0
+   * - 0.02, 0.03, 0.04
+     - 0
+     - 0
+     - 0
+     - 0
+
+Three of the wrong bursts at 0.001 rad per symbol (N = 464, 408 and 480) kept 147 to 173 wrong
+bits at every ITER; the interface specification, section 4.5, states what the sweep gives for
+the block.
+
+At the higher rates the same draws, 1,000 bursts per walk, were sent as
+``python3 model/walk.py --rate R --slow 0.002,0.005 --slow-bursts 1000 --fast-bursts 1000
+--jobs 14`` (182 to 225 s a rate). The table gives the bursts with a wrong information bit at
+ITER 1 and at ITER 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - RATE (code rate)
+     - 0.002
+     - 0.005
+     - 0.01
+     - 0.02
+     - 0.03
+     - 0.04
+   * - 1 (2/3)
+     - 4 / 1
+     - 6 / 2
+     - 2 / 0
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+   * - 2 (3/4)
+     - 4 / 3
+     - 24 / 12
+     - 23 / 11
+     - 5 / 2
+     - 3 / 1
+     - 1 / 0
+   * - 3 (4/5)
+     - 4 / 4
+     - 39 / 23
+     - 37 / 13
+     - 16 / 4
+     - 7 / 3
+     - 6 / 1
+   * - 4 (6/7)
+     - 4 / 4
+     - 44 / 40
+     - 67 / 45
+     - 53 / 17
+     - 35 / 9
+     - 25 / 3
+
+Column heads are walks in rad per symbol, and each cell gives ITER 1 / ITER 6. At these rates
+the wrong bursts started anywhere up to 22.3 degrees from a midpoint, that is at any phase.
 
 7. Self-Test
 ============

@@ -137,8 +137,11 @@ Open in release 2.1, and what was not checked:
   draws of the two models differ.
 - The mutant traces of `doc/spec.rst` 11.2 were taken on release 2.0's RTL and not again on
   release 2.1's; the same six mutants survive at the same sites.
-- The walk at which noiseless bursts decode is stated from the reference model for rate 1/2
-  only; at the higher rates a few bursts keep wrong bits (`doc/interface.rst` 4.5).
+- Decoded bits are not assured under a carrier phase walk: at rate 1/2, walks of 0.001 to
+  0.01 rad per symbol leave wrong bits in a few noiseless bursts, and at the higher rates every
+  walk measured does. `doc/interface.rst` 4.5 gives the rates measured in the reference model
+  (`model/walk.py`); they come from the detector's eight-state phase trellis, which the
+  function fixes.
 - The slew pass of the sizing round looks pins up in a form that misses bracketed macro pin
   names; no slew violation on such a pin has been seen, and the pass was left as it was.
 - Not checked, as before: DRC density rules, SRAM insides and SRAM pin antennas beyond their
