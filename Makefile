@@ -28,7 +28,7 @@ SDC_SHIFT := constraints/situla_idd_shift.sdc
 
 .PHONY: all synth floorplan scan pdn place_global place_detail place cts route_global route_clock route_detail eco final views
 .PHONY: check_views check_views_faults views_copy layout_picture
-.PHONY: check_floorplan check_routed check_routed_faults clock_report pause_bench activity gating_prediction power_report signoff ci clean FORCE
+.PHONY: check_floorplan check_routed check_routed_faults antenna_strict antenna_cases clock_report pause_bench activity gating_prediction power_report signoff ci clean FORCE
 all: views
 
 # ==========================================================================
@@ -99,7 +99,7 @@ $(eval $(call stamp,7_cts,$(B)/6_dpl.odb $(SETUP) flow/cts.tcl $(SDC_FUNC),OPENR
 $(B)/7_cts.odb: $(B)/stamps/7_cts.sum
 	$(call run,7_cts,$(OPENROAD) flow/cts.tcl)
 
-$(eval $(call stamp,8_grt,$(B)/7_cts.odb $(SETUP) flow/route_global.tcl $(SDC_FUNC),OPENROAD_VERSION))
+$(eval $(call stamp,8_grt,$(B)/7_cts.odb $(SETUP) flow/route_global.tcl $(SDC_FUNC) flow/block_diodes.tcl,MACRO_HALO OPENROAD_VERSION))
 $(B)/8_grt.odb: $(B)/stamps/8_grt.sum
 	$(call run,8_grt,$(OPENROAD) flow/route_global.tcl)
 
@@ -111,25 +111,25 @@ $(eval $(call stamp,9_drt,$(B)/8_clock.odb $(SETUP) flow/clock_wires.tcl flow/ro
 $(B)/9_drt.odb: $(B)/stamps/9_drt.sum
 	$(call run,9_drt,$(OPENROAD) flow/route_detail.tcl)
 
-$(eval $(call stamp,9_eco,$(B)/9_drt.odb $(SETUP) flow/clock_wires.tcl flow/clock_cells.tcl flow/eco.tcl $(SDC_FUNC),ROUTE_THREADS OPENROAD_VERSION))
+$(eval $(call stamp,9_eco,$(B)/9_drt.odb $(SETUP) flow/clock_wires.tcl flow/clock_cells.tcl flow/eco.tcl $(SDC_FUNC) flow/block_diodes.tcl,MACRO_HALO ROUTE_THREADS OPENROAD_VERSION))
 $(B)/9_eco.odb: $(B)/stamps/9_eco.sum
 	$(call run,9_eco,$(OPENROAD) flow/eco.tcl)
 
 # A second round repairs on the first round's extraction, with placement
 # estimates for the resizer. The first round removes buffer chains, whose
 # merged nets it repairs on wire-load estimates.
-$(eval $(call stamp,9_eco2,$(B)/9_eco.odb $(SETUP) flow/clock_wires.tcl flow/clock_cells.tcl flow/eco.tcl $(SDC_FUNC),ROUTE_THREADS OPENROAD_VERSION))
+$(eval $(call stamp,9_eco2,$(B)/9_eco.odb $(SETUP) flow/clock_wires.tcl flow/clock_cells.tcl flow/eco.tcl $(SDC_FUNC) flow/block_diodes.tcl,MACRO_HALO ROUTE_THREADS OPENROAD_VERSION))
 $(B)/9_eco2.odb: $(B)/stamps/9_eco2.sum
 	$(call run,9_eco2,env ECO_FROM=9_eco ECO_TO=9_eco2 ECO_ESTIMATE=placement $(OPENROAD) flow/eco.tcl)
 
 # Last misses of the extracted timing, by cell sizing judged on the SPEF
-$(eval $(call stamp,9_eco3,$(B)/9_eco2.odb $(SETUP) flow/clock_wires.tcl flow/clock_cells.tcl flow/eco_size.tcl $(SDC_FUNC),ROUTE_THREADS OPENROAD_VERSION))
+$(eval $(call stamp,9_eco3,$(B)/9_eco2.odb $(SETUP) flow/clock_wires.tcl flow/clock_cells.tcl flow/eco_size.tcl $(SDC_FUNC) flow/block_diodes.tcl,MACRO_HALO ROUTE_THREADS OPENROAD_VERSION))
 $(B)/9_eco3.odb: $(B)/stamps/9_eco3.sum
 	$(call run,9_eco3,env ECO_FROM=9_eco2 ECO_TO=9_eco3 $(OPENROAD) flow/eco_size.tcl)
 
 # Sizing recovery, last: drive strength given back where setup slack is
 # above RECOVER_MARGIN, with hold repaired again at both corners
-$(eval $(call stamp,9_recover,$(B)/9_eco3.odb $(SETUP) flow/clock_wires.tcl flow/clock_cells.tcl flow/eco_size.tcl $(SDC_FUNC),ROUTE_THREADS OPENROAD_VERSION RECOVER_MARGIN))
+$(eval $(call stamp,9_recover,$(B)/9_eco3.odb $(SETUP) flow/clock_wires.tcl flow/clock_cells.tcl flow/eco_size.tcl $(SDC_FUNC) flow/block_diodes.tcl,MACRO_HALO ROUTE_THREADS OPENROAD_VERSION RECOVER_MARGIN))
 $(B)/9_recover.odb: $(B)/stamps/9_recover.sum
 	$(call run,9_recover,env ECO_FROM=9_eco3 ECO_TO=9_recover RECOVER_MARGIN=$(RECOVER_MARGIN) $(OPENROAD) flow/eco_size.tcl)
 
@@ -180,6 +180,16 @@ clock_report: $(B)/final.odb
 check_routed_faults: $(B)/final.odb
 	$(call run,check_routed_faults,env CHECK_DB=$(B)/final.odb $(OPENROAD) scripts/check_routed_faults.tcl)
 
+# Strict antenna check of the final GDS: the kit's deck with a diffusion
+# counted only from the metal layer that joins it (scripts/antenna_strict.sh)
+ANTENNA_THREADS ?= 4
+antenna_strict: $(B)/final.odb
+	$(call run,antenna_strict,scripts/antenna_strict.sh $(B)/final.gds $(DESIGN) $(B)/antenna $(ANTENNA_THREADS) $(B)/final.odb)
+
+# The strict antenna check on small layouts with known verdicts
+antenna_cases:
+	$(call run,antenna_cases,scripts/antenna_cases.sh $(B)/antenna_cases)
+
 # Hand-off views read back and held to the routed database
 check_views: $(B)/views/$(DESIGN).lef
 	$(call run,check_lef,env CHECK_DB=$(B)/final.odb $(OPENROAD) scripts/check_lef.tcl)
@@ -226,7 +236,8 @@ power_report:
 # The block is built to GDS and views, then signed off with its own checks
 # beside the sign-off. The own checks only read the final database and the
 # views, so they run beside the sign-off, their output gathered in one log
-# that is printed after it. With SIGNOFF_RELEASE set, a second sign-off run
+# that is printed after it. The strict antenna check of the GDS, the
+# longest of them, runs beside them as a job of its own. With SIGNOFF_RELEASE set, a second sign-off run
 # with the release bars runs beside the first, into its own folder. Every
 # step runs even when an earlier one fails, and the target fails at the end
 # if any did.
@@ -247,14 +258,17 @@ signoff: views
 	  scripts/xcheck.sh || own=1; \
 	  tb/pause_run.sh || own=1; \
 	  echo "own checks: exit $$own"; exit $$own; } > $(OWN_CHECKS_LOG) 2>&1 & own_pid=$$!; \
+	$(MAKE) --no-print-directory antenna_strict > $(B)/logs/antenna_strict_make.log 2>&1 & antenna_pid=$$!; \
 	$(if $(SIGNOFF_RELEASE),signoff run signoff/situla_idd.toml -D build=$(B) -j $(SIGNOFF_JOBS) --out $(B)/signoff_release --release > $(B)/logs/signoff_release.log 2>&1 & release_pid=$$!;) \
 	signoff run signoff/situla_idd.toml -D build=$(B) -j $(SIGNOFF_JOBS) --out $(B)/signoff $(if $(SIGNOFF_RECORD),--record) > $(B)/logs/signoff.log 2>&1 & base_pid=$$!; \
 	wait $$base_pid || failed=1; \
 	$(MAKE) --no-print-directory power_report > $(B)/logs/power_report_make.log 2>&1 || { failed=1; echo "power report failed"; }; \
 	wait $$own_pid || failed=1; \
+	wait $$antenna_pid || failed=1; \
 	$(if $(SIGNOFF_RELEASE),wait $$release_pid || failed=1;) \
 	echo "== situla_idd sign-off"; tail -40 $(B)/logs/signoff.log; \
 	echo "== situla_idd own checks"; cat $(OWN_CHECKS_LOG); \
+	echo "== situla_idd strict antenna check"; cat $(B)/logs/antenna_strict_make.log; \
 	$(if $(SIGNOFF_RELEASE),echo "== situla_idd release run"; tail -5 $(B)/logs/signoff_release.log;) \
 	exit $$failed
 
@@ -262,8 +276,8 @@ signoff: views
 # Continuous integration
 # ==========================================================================
 
-# Sources with mutants and coverage, the four-state reset check and the
-# source pause bench, then the flow through detailed placement, its floorplan
+# Sources with mutants and coverage, the four-state reset check, the
+# source pause bench and the strict antenna check's small cases, then the flow through detailed placement, its floorplan
 # and scan checks, the scan shift simulation and the early sign-off of the
 # placed database. Global placement alone leaves cells across the notch's
 # edge until they are legalized, so the flow goes on to detailed placement.
@@ -271,6 +285,7 @@ ci:
 	signoff run signoff/situla_idd.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(B)/signoff_sources
 	scripts/xcheck.sh
 	$(MAKE) --no-print-directory pause_bench
+	$(MAKE) --no-print-directory antenna_cases
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check_floorplan
 	python3 scripts/scan_shift.py --odb $(B)/6_dpl.odb

@@ -183,7 +183,8 @@ from -1.237 to -0.831 ns, and in run r04 one repair round on the routed estimate
 0.1 ns, hold margin 0.05 ns, chained rebuffer cells removed between setup rounds) to
 -0.229 ns. Since run r06 the chains stay at this stage ("Run Record: r05, Global-Route
 Repair Crash" gives the reason), and run r06 read -0.351 ns here. Antennas are repaired on the
-global route with a ratio margin of 20%.
+global route with a ratio margin of 20%. Ahead of the first global route, every SRAM pin gets
+a diode beside it (section 7).
 
 ``flow/route_detail.tcl`` runs the detailed router with its thread count fixed at 8, since its
 result may depend on it. The routed database is kept as ``9_drt_routed.odb`` before the
@@ -393,3 +394,67 @@ gives. The run records of runs r13, r14, r16, r17 and r18 give the figures behin
        stand 0.005 um past its sides. In run r16
        a Metal3 wire of ``sym_data[22]`` lay 0.02 um inside the margin of ``sym_data[23]``.
        The pin's inner end stays open for its own wire.
+
+7. Antennas at the SRAM Pins
+============================
+
+The router's antenna check (``check_antennas``) reads an SRAM pin's gate area and its own wire
+from the kit's SRAM LEF, and takes a diode or a driver as protecting a gate at every layer,
+whichever layer joins them. In the layout a diffusion protects a gate only from the metal layer
+that joins the two. An SRAM's own wire behind an input pin takes up to 41% of the ratio limit,
+so a long net into an SRAM pin can pass the router's check and break the technology LEF's limit
+of 200 in the GDS. The kit's antenna deck does not show such a net either: a net with any
+contacted diffusion of over 0.16 um2 is held to Ant.e's limit of 20,000 at every layer.
+
+``flow/block_diodes.tcl`` therefore places ``sg13g2_antennanp`` diodes, which
+``detailed_placement`` then legalizes with the padding in force:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Where
+     - Diodes
+   * - Every SRAM input pin
+     - One on its net in the first row outside the macro's 20 um halo, facing the pin on its
+       edge, unless a diode of the net is within the halo and 40 um of the pin already. Two pins
+       of one net share a diode within that reach.
+   * - Every gate input that an SRAM output drives
+     - One beside the gate's cell, unless a diode of the net is within 20 um of it already.
+   * - Nets driven by a tie cell
+     - None. The tie cell's output diffusion drives the net, and the tie sharing of the
+       global placement keeps it within the 50 um bin of its loads, up to eight SRAM gates
+       each. A diode on each tied pin would also take the ties' fanout past the library's
+       limit of 8.
+
+``flow/route_global.tcl`` places them before the first global route and again after its
+repair on the routed estimate, and ``flow/eco.tcl`` and ``flow/eco_size.tcl`` again in each
+routed repair round before legalization, for the nets that a repair split or joined: a hold
+buffer in front of an SRAM pin leaves the earlier diode on the driver's side. Each diode's
+net is routed again with the round's other changed nets, and the supplies are joined with
+``connect_supplies``, which fails on any supply pin left open.
+
+``scripts/antenna_strict.sh`` checks the final GDS with a run-time copy of the kit's antenna
+deck, written into the build folder, in which a diffusion counts only from the metal layer
+that joins it:
+
+- a net's ratio at a layer is 0 where a contacted diffusion of over 0.16 um2 is joined to
+  the gate through the layers up to that one, and its metal or via area over the gate area
+  otherwise, summed up the layers as the deck sums it;
+- the flag that moves a net to the 20,000 limit is never set, so every cumulative metal
+  ratio is held to Ant.b's 200 and every via ratio to Ant.d's 20;
+- the deck reads its rule values from the kit's folder.
+
+The script fails if an edit does not take on the kit's deck, if the deck stops, writes no
+report or leaves out any of its 31 rule categories, if ``scripts/antenna_report.py`` meets a
+value it cannot parse, or if any item is reported. With the routed database given, it names
+the instance that holds each flagged gate (``scripts/antenna_locate.tcl``). ``make
+antenna_strict`` runs it on ``build/flow/final.gds`` with 4 threads (``ANTENNA_THREADS``), and
+``make signoff`` runs it as a job of its own beside the sign-off and the other own checks.
+``make antenna_cases``, part of ``make ci``, runs it on three one-gate layouts written by
+``scripts/antenna_cases.py``: a 0.2 um2 gate under 60 um2 of Metal1 with no diffusion must fail
+(ratio 300 on Metal1), the same with a diffusion joined on Metal1 must pass, and 60 um2 of
+Metal2 with the diffusion joined only through a Metal3 bridge must fail (ratio 300.8 on
+Metal2, which the kit's own deck passes). The report reader must refuse a report without the
+``Ant.i`` category, and the script must refuse a copy of the kit's deck whose diode flag reads
+otherwise, on which its edits do not take.

@@ -6,6 +6,7 @@
 source flow/setup.tcl
 source flow/clock_wires.tcl
 source flow/clock_cells.tcl
+source flow/block_diodes.tcl
 
 # A round reads one routed stage and writes the next, so that a second
 # round can repair what the first one left
@@ -186,12 +187,18 @@ if {!$setup_ok || !$hold_ok || !$electrical_ok} {
     }
     repair_timing -hold -hold_margin $hold_margin
 
+    # Nets that the repair split or joined get their SRAM diodes again
+    # (block_diodes.tcl)
+    # (names begin with a letter, as a Verilog identifier must)
+    insert_block_diodes eco_diode_${eco_to} $::env(MACRO_HALO)
+
     # Clock tree cells stay where they are: a moved cell's non-leaf net
     # would lose its clock-route wire below and be routed with the signals
     set clock_status [fix_clock_cells]
     detailed_placement
     check_placement
     free_clock_cells $clock_status
+    connect_supplies
     set_case_analysis 0 [get_ports scan_en]
 
     set pins_after [net_pins]

@@ -6,6 +6,7 @@
 source flow/setup.tcl
 source flow/clock_wires.tcl
 source flow/clock_cells.tcl
+source flow/block_diodes.tcl
 
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "9_eco2"}]
 set eco_to   [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "9_eco3"}]
@@ -478,6 +479,9 @@ set touched 0
 if {$swaps + $slew_swaps + [llength $buffered] > 0} {
     global_route -start_incremental
     remove_fillers
+    # SRAM diodes for nets that buffers changed (block_diodes.tcl)
+    # (names begin with a letter, as a Verilog identifier must)
+    insert_block_diodes eco_diode_${eco_to} $::env(MACRO_HALO)
     # Clock tree cells stay where they are (eco.tcl)
     set clock_status [fix_clock_cells]
     detailed_placement

@@ -27,6 +27,18 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # ==========================================================================
+# Diodes beside the SRAM pins
+# ==========================================================================
+
+# Placed ahead of the first global route (block_diodes.tcl), legalized with
+# the padding in force, and joined to the supplies
+source flow/block_diodes.tcl
+insert_block_diodes grt_diode $::env(MACRO_HALO)
+detailed_placement
+check_placement
+connect_supplies
+
+# ==========================================================================
 # Global route
 # ==========================================================================
 
@@ -84,7 +96,10 @@ if {$congested == 0 && ($routed_setup < $setup_margin || $routed_hold < $hold_ma
     # removal (signal 11 in GlobalRouter::removeNet). The repair therefore
     # sizes and clones without buffering, which strings no chain.
     repair_timing -hold -hold_margin $hold_margin
+    # Nets that the repair split get their diodes again
+    insert_block_diodes grt_repair_diode $::env(MACRO_HALO)
     detailed_placement
+    connect_supplies
     global_route -end_incremental -resistance_aware -congestion_report_file $congestion_report
     set congested [overflow_count $congestion_report]
     set_case_analysis 0 [get_ports scan_en]
