@@ -84,6 +84,12 @@ if ! klayout -b -r "$deck" -rd input="$gds" -rd topcell="$top" -rd report="$repo
     echo "antenna_strict: the deck stopped, see $out/antenna.log" >&2
     exit 1
 fi
+# KLayout exits with 0 when the deck fails to write its report
+if grep -q '^ERROR' "$out/antenna.log"; then
+    grep -m3 '^ERROR' "$out/antenna.log" >&2
+    echo "antenna_strict: the deck reported an error, see $out/antenna.log" >&2
+    exit 1
+fi
 echo "antenna_strict: deck ran in $(( $(date +%s) - start )) s on $threads threads"
 [ -f "$report" ] || { echo "antenna_strict: the deck wrote no report $report" >&2; exit 1; }
 
