@@ -3,19 +3,19 @@ situla_idd,bench_cycles_per_burst,12536
 situla_idd,bench_latency_cycles,23929
 situla_idd,bench_window_end_ns,945058
 situla_idd,bench_window_start_ns,296698
-situla_idd,cell_area_um2,796531
+situla_idd,cell_area_um2,801662
 situla_idd,core_area_um2,3.56507e+06
 situla_idd,die_area_um2,3.62149e+06
 situla_idd,excepted_endpoints,204
 situla_idd,exceptions,16
-situla_idd,hold_slack_ns,0.045086
+situla_idd,hold_slack_ns,0.040726
 situla_idd,max_delays_ns,8.62
 situla_idd,period_ns,8.62
-situla_idd,power_mw,74.207
-situla_idd,setup_slack_ns,0.088544
+situla_idd,power_mw,74.1659
+situla_idd,setup_slack_ns,0.026843
 situla_idd,synth_cells,38883
 situla_idd,timed_endpoints,23537
-situla_idd,wire_length_um,2.67826e+06
+situla_idd,wire_length_um,2.68175e+06
 situla_idd_eco1,bench_cycles_per_burst,12536
 situla_idd_eco1,bench_latency_cycles,23929
 situla_idd_eco1,bench_window_end_ns,945058
