@@ -7,8 +7,9 @@
 # wire from the macro's LEF, and takes a diode as joined whatever metal
 # layer joins it. In the layout, a diode or a driver protects a gate only
 # from the metal layer that joins them, and the SRAM's own wire behind a
-# pin takes up to 41% of the ratio limit. A net into an SRAM pin can thus
-# pass the router's check and break the technology LEF's limit in the GDS.
+# functional input pin reaches a ratio of 84.8 by the kit's LEFs, 42% of
+# the limit of 200 (B_ADDR[3] of the two-port SRAM). A net into an SRAM pin
+# can thus pass the router's check and break that limit in the GDS.
 # So, ahead of global routing and again after each repair that changes
 # nets:
 #
@@ -18,10 +19,10 @@
 #     unless one is there.
 #
 # Nets driven by a tie cell are left out: the tie cell's own output
-# diffusion is the net's driver, placed by the tie sharing of the global
-# placement within the 50 um bin of its loads, and each such net carries
-# up to eight SRAM gates. A diode on each tied pin would also double the
-# ties' fanout, past the library's limit of 8.
+# diffusion drives the net, and the tie sharing of the global placement
+# gives one tie cell to at most eight loads within one 50 um bin. A diode
+# on each tied pin could also take a tie's fanout past the library's limit
+# of 8. The strict antenna check of the GDS covers these nets too.
 #
 # The diodes are placed near their targets and left PLACED; the caller
 # legalizes them with detailed_placement and connects their supplies.
