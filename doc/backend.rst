@@ -401,8 +401,8 @@ gives. The run records of runs r13, r14, r16, r17 and r18 give the figures behin
 The router's antenna check (``check_antennas``) reads an SRAM pin's gate area and its own wire
 from the kit's SRAM LEF, and takes a diode or a driver as protecting a gate at every layer,
 whichever layer joins them. In the layout a diffusion protects a gate only from the metal layer
-that joins the two. An SRAM's own wire behind an input pin takes up to 41% of the ratio limit,
-so a long net into an SRAM pin can pass the router's check and break the technology LEF's limit
+that joins the two. An SRAM's own wire behind a functional input pin reaches a ratio of 84.8
+by the kit's LEFs, 42% of the limit (``B_ADDR[3]`` of the two-port SRAM), so a long net into an SRAM pin can pass the router's check and break the technology LEF's limit
 of 200 in the GDS. The kit's antenna deck does not show such a net either: a net with any
 contacted diffusion of over 0.16 um2 is held to Ant.e's limit of 20,000 at every layer.
 
@@ -423,9 +423,9 @@ contacted diffusion of over 0.16 um2 is held to Ant.e's limit of 20,000 at every
      - One beside the gate's cell, unless a diode of the net is within 20 um of it already.
    * - Nets driven by a tie cell
      - None. The tie cell's output diffusion drives the net, and the tie sharing of the
-       global placement keeps it within the 50 um bin of its loads, up to eight SRAM gates
-       each. A diode on each tied pin would also take the ties' fanout past the library's
-       limit of 8.
+       global placement gives one tie cell to at most eight loads within one 50 um bin. A
+       diode on each tied pin could also take a tie's fanout past the library's limit of 8.
+       The strict check below covers these nets.
 
 ``flow/route_global.tcl`` places them before the first global route and again after its
 repair on the routed estimate, and ``flow/eco.tcl`` and ``flow/eco_size.tcl`` again in each
@@ -458,3 +458,9 @@ Metal2 with the diffusion joined only through a Metal3 bridge must fail (ratio 3
 Metal2, which the kit's own deck passes). The report reader must refuse a report without the
 ``Ant.i`` category, and the script must refuse a copy of the kit's deck whose diode flag reads
 otherwise, on which its edits do not take.
+
+In run r25 the flow placed 974 diodes by ``flow/block_diodes.tcl`` (906 ahead of the first
+global route, 3 after its repair and 65 in the routed rounds), and the router's antenna repair
+81 more. The strict check took 800 seconds with 6 threads on the GDS and flagged no gate. On
+release 2.1's layout, rebuilt as run r24, it flagged two gates inside ``u_xdi1.u_macro`` at a
+cumulative ratio of 221.1 from Metal4 up ("Run Record: r23 to r26, Release 2.2").

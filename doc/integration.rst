@@ -17,12 +17,14 @@ once per carrier group. The block is a rectangle of 2,407.20 x 1,504.44 um with 
 cells flat. The outline was fixed at RTL freeze (commit b5ae10e). Its function, stream formats and
 reset behaviour are given in the Situla-IDD Interface Specification.
 
-Release 2.1 is signed off with run r22, the clean run of commit ``ce35eb6``. Figures in these
-notes carry the name of the run that measured them, as listed in the Situla-IDD Run Table. The
-views kept in ``views/`` come from the routed database of run r21, which run r22 rebuilt equal
-by checksum. The LEF is byte for byte equal to those of releases 1.0 to 2.0, so the block keeps
-its floorplan and pins. The clock tree and the timing views are those of release 2.1, and the
-chip must time its port paths from them.
+Release 2.2 is signed off with run r26, the clean run of commit ``d1ca748``, which rebuilt run
+r25's databases equal by checksum. Figures in these notes carry the name of the run
+that measured them, as listed in the Situla-IDD Run Table. The views kept in ``views/`` come
+from the routed database of run r25. The LEF is byte for byte equal to those of releases 1.0 to
+2.1, so the block keeps its floorplan and pins. Release 2.2 keeps release 2.1's function,
+placement and clock tree synthesis, and adds antenna diodes beside the SRAM pins ahead of
+routing, so its routes and timing views differ from release 2.1's (the clock tree paths by up
+to 0.054 ns at the slow corner). The chip must time its port paths from release 2.2's views.
 
 2. Views
 ========
@@ -148,7 +150,7 @@ Every signal pin is a shape 0.20 um wide that reaches 1.0 um into the block from
 pins lie on the west, east and south edges in the order of ``flow/pin_order.cfg``, as the
 following table gives. A position is the centre of the pin along its edge, from the block's
 south-west corner, and an index i runs over the bus bits in order. The positions are those of
-the LEF of run r10, and the LEF of release 2.1 (run r21) is identical to it.
+the LEF of run r10, and the LEF of release 2.2 (run r25) is identical to it.
 
 .. list-table::
    :header-rows: 1
@@ -301,23 +303,23 @@ sign-off's clock check at the typical corner.
      - ``clk_sw`` min / max (ns)
      - ``clk_sw`` mean, spread (ns)
    * - slow_1p08V_125C
-     - 1.673 / 3.464 (run r21)
-     - 3.145, 0.209 (run r21)
-     - 0.635 / 0.773 (run r21)
-     - 0.771, 0.050 (run r21)
+     - 1.646 / 3.410 (run r25)
+     - 3.096, 0.171 (run r25)
+     - 0.635 / 0.770 (run r25)
+     - 0.766, 0.046 (run r25)
    * - typ_1p20V_25C
-     - 1.092 / 2.305 (run r21)
-     - 2.018, 0.128 (run r21)
-     - 0.413 / 0.509 (run r21)
-     - 0.498, 0.034 (run r21)
+     - 1.069 / 2.267 (run r25)
+     - 1.982, 0.137 (run r25)
+     - 0.413 / 0.508 (run r25)
+     - 0.495, 0.031 (run r25)
    * - fast_1p32V_m40C
-     - 0.775 / 1.634 (run r21)
-     - 1.389, 0.190 (run r21)
-     - 0.284 / 0.354 (run r21)
-     - 0.345, 0.027 (run r21)
+     - 0.756 / 1.586 (run r25)
+     - 1.364, 0.137 (run r25)
+     - 0.284 / 0.353 (run r25)
+     - 0.342, 0.025 (run r25)
 
-The registers on ``clk_core`` arrive 2.956 to 3.468 ns after the clock pin at the slow corner and
-the SRAM clock pins 1.044 to 1.314 ns (mean 1.189 ns) ahead of the register mean (run r21). The
+The registers on ``clk_core`` arrive 2.918 to 3.409 ns after the clock pin at the slow corner and
+the SRAM clock pins 1.051 to 1.292 ns (mean 1.180 ns) ahead of the register mean (run r25). The
 timing views refer every arc to the block's clock pin, while the budgets of section 5 refer to
 the register mean, so the two differ by the insertion delay.
 
@@ -423,7 +425,7 @@ Release 1.1 adds 13 scan registers by its ECO, which shares them over chains 0 t
 the longest chain grows least, and writes its own chain list, ``build/eco1/scan_chains.txt``,
 5,244 registers in all. Release 2.0 holds 5,263 scan registers and release 2.1 holds 5,321, the
 flow stitches them by placement again, and chains 0 to 6 hold 742 or 743 each in release 2.0 and
-750 or 751 in release 2.1. The lengths of the releases are given in the following table.
+750 or 751 in releases 2.1 and 2.2. The lengths of the releases are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -435,28 +437,28 @@ flow stitches them by placement again, and chains 0 to 6 hold 742 or 743 each in
      - Length, release 1.0
      - Length, release 1.1
      - Length, release 2.0
-     - Length, release 2.1
+     - Length, releases 2.1 and 2.2
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk_core``
      - 737 (run r10)
      - 738 (run r11)
      - 742 (run r16)
-     - 750 (run r21)
+     - 750 (runs r21, r25)
    * - 1 to 6
      - ``scan_in[i]``, ``scan_out[i]``
      - ``clk_core``
      - 738 each (run r10)
      - 740 each (run r11)
      - 742 for 1, 3 and 5, 743 for 2, 4 and 6 (run r16)
-     - 750 for 3, 751 for 1, 2, 4, 5 and 6 (run r21)
+     - 750 for 3, 751 for 1, 2, 4, 5 and 6 (runs r21, r25)
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``clk_sw``
      - 66 (run r10)
      - 66 (run r11)
      - 66 (run r16)
-     - 66 (run r21)
+     - 66 (runs r21, r25)
 
 A shift holds ``scan_en`` and ``test_mode`` at 1 and both resets inactive at 1, and runs both
 clocks at 40 ns (25 MHz) on their own ports, ``clk_sw`` shifting chain 7 and ``clk_core`` the
@@ -504,9 +506,9 @@ with a same-net TopMetal1 strap as an ideal source, 334 points on VDD and 316 on
 the TopVia2 arrays and of the chip's grid is left out of that figure and belongs to the chip's
 budget.
 
-The block drew 74.21 mW on the testbench's workload at 116 MHz at the typical corner (run r21).
-With that power the static drop within the block was 3.12 mV (0.26%) on VDD and 3.58 mV (0.30%)
-on VSS (run r21), against the block's share of 3% (36 mV) per rail. The chip's drop down to the
+The block drew 74.17 mW on the testbench's workload at 116 MHz at the typical corner (run r25).
+With that power the static drop within the block was 3.14 mV (0.26%) on VDD and 4.04 mV (0.34%)
+on VSS (run r25), against the block's share of 3% (36 mV) per rail. The chip's drop down to the
 TopVia2 landings comes on top.
 
 9. Reserved Tracks, Notch and TopMetal2
@@ -541,9 +543,13 @@ The following were not checked on the block, and the chip's checks must cover th
 
 - The DRC deck's density rules. The sign-off's DRC left them out.
 - The insides of the kit's SRAM macros, which DRC and LVS take as black boxes.
-- Antennas on the SRAM pins beyond what the kit's SRAM LEFs state.
 - Fast-corner figures on SRAM paths, which rest on the kit's fast_1p32V_m55C SRAM view, 15 C
   colder than the cells' corner.
 - Antennas of nets that cross the block's edge. The LEF gives no antenna figures for the pins,
   so the chip's antenna check does not see the block's gates and wire behind them.
 - Chip-level timing of the scan shift, which no timing view covers (section 7).
+
+The block's own antenna ratios, on every net inside it with the SRAMs' gates and wire in
+place, were checked on its GDS by the strict antenna check of "Situla-IDD Back End", section
+7, which counts a diffusion only from the metal layer that joins it: no gate was over the
+limit of 200 (run r25).

@@ -220,6 +220,42 @@ sign-off's own. Area is the standard-cell area after the stage.
      - 0
      - 0
      - 796,531
+   * - r23
+     - 78ee35c to ``7_cts``, then the SRAM diodes of 0c14b66 with the first diode names
+     - sign-off FAIL: the netlist checks stopped on diode names that are no Verilog identifier; DRC, LVS, slack and electrical passed; strict antenna check 0 gates
+     - +0.027
+     - 0.000
+     - +0.041
+     - 0
+     - 0
+     - 801,662
+   * - r24
+     - 78ee35c (release 2.1) from r23's ``7_cts``
+     - final database (flow figures); strict antenna check FAIL, 2 gates in ``u_xdi1.u_macro`` at 221.1 against 200
+     - +0.089
+     - 0.000
+     - +0.045
+     - 0
+     - not run
+     - not measured
+   * - r25
+     - 0c14b66 from r23's ``9_drt``
+     - sign-off 29 passed, failed only on rebuilt (views not yet committed); record written; strict antenna check 0 gates
+     - +0.027
+     - 0.000
+     - +0.041
+     - 0
+     - 0
+     - 801,662
+   * - r26
+     - d1ca748, clean run of release 2.2
+     - sign-off PASS (30 passed) and PASS with the release bars (31 passed); own checks and the strict antenna check pass inside the target; every compared database equal to run r25's
+     - +0.027
+     - 0.000
+     - +0.041
+     - 0
+     - 0
+     - 801,662
 
 The records are "Run Record: r01 to r03, Placement", "Run Record: r04, Clock Trees and Global
 Route", "Run Record: r04, Routed Repair and Full Sign-Off", "Run Record: r05, Global-Route
@@ -227,6 +263,6 @@ Repair Crash", "Run Record: r06, Full Run at RTL Freeze", "Run Record: r07, Full
 "Run Record: r07, Clock-Layer Attempts", "Run Record: r08, Clock-Route Stage in the Flow",
 "Run Record: r10 to r12, Release 1.0 Rebuilt and the ECO", "Run Record: r13, Release 2.0
 Baseline", "Run Record: r14, First Layout of the Gated RTL", "Run Record: r16, Gated RTL through
-Sign-Off", "Run Record: r18, Leaf Split by Span and Pin Clearance", "Run Record: r19, Release 2.0", "Run Record: r20 to r22, Release 2.1" and
+Sign-Off", "Run Record: r18, Leaf Split by Span and Pin Clearance", "Run Record: r19, Release 2.0", "Run Record: r20 to r22, Release 2.1", "Run Record: r23 to r26, Release 2.2" and
 "Run Record: PHASE_STATES Trial",
 all in this folder.

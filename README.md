@@ -8,31 +8,34 @@ flight. Decoded bits leave through an asynchronous FIFO on the packet switch's c
 block is one flat level, `situla_idd`, on IHP SG13G2 at 116 MHz, with ten kit SRAM macros,
 built by the project's own Yosys and OpenROAD Tcl flow driven by make.
 
-![Routed layout](runs/r22_layout.png)
+![Routed layout](runs/r25_layout.png)
 
-The picture shows the routed block of release 2.1, drawn from run r21's final database (equal to
-run r22's by checksum) by `scripts/layout_picture.tcl`: the ten SRAM macros by instance, the standard cells coloured by
+The picture shows the routed block of release 2.2, drawn from run r25's final database by
+`scripts/layout_picture.tcl`: the ten SRAM macros by instance, the standard cells coloured by
 the unit that they belong to, the routing faint, and the keep-out notch at the north-east
 corner.
 
 ## Status
 
-**The signed-off release is 2.1**, commit ce35eb6 with run r22, its clean run (see Release 2.1
-below). It mends three design faults of release 2.0: symbol 0 of a burst is now the phase
-reference, the detector's correlation is normalized to its best state so that full-scale
-samples decode, and an early first detector pass yields to an older burst while its own load
-waits. The interface changes with the first mend (the coded-bit order and BEATS of the
-Situla-IDD Interface Specification, sections 4.3 and 4.4), so sources of release 2.0 bursts
-must add the reference symbol. The floorplan, pins and LEF are those of release 1.0 to 2.0, and
-the chip must time its ports from release 2.1's own timing views. The earlier releases rebuild
-from their own commits, each with `make signoff THREADS=8` from a fresh clone with an empty
-build folder:
+**The signed-off release is 2.2**, commit d1ca748 with run r26, its clean run (see Release 2.2
+below).
+
+Release 2.2 keeps release 2.1's RTL, function, interface, floorplan, pins and LEF. Its layout
+adds an antenna diode beside every SRAM input pin and beside every gate that an SRAM drives,
+because release 2.1's GDS held two gates inside the SRAM `u_xdi1.u_macro` at an antenna ratio
+of 221.1 against the technology LEF's 200 once a diffusion counts only from the metal layer
+that joins it, a count that neither the sign-off's antenna check nor the kit's antenna deck
+makes (see Release 2.2 below). Release 2.1 (commit ce35eb6, run r22) therefore carries that
+antenna fault. The chip must time its ports from release 2.2's own timing views. The earlier
+releases rebuild from their own commits, each with `make signoff THREADS=8` from a fresh clone
+with an empty build folder:
 
 | Release | Commit to rebuild from | Signed off in | Note |
 |---|---|---|---|
 | 1.0 | 3283c2c | run r09 | one level; its target runs no two makes at once |
 | 1.1 | 90f44a8 | run r12 (commit 922e287) | builds 1.0 and the ECO level; 90f44a8 is 922e287 with the stamp-race fix (9dbdffe) and the records. From 922e287 itself the two makes of the target can race on a stamp file |
 | 2.0 | 9a21fc4 | run r19 | register clock gating for power |
+| 2.1 | ce35eb6 | run r22 | reference symbol, normalized correlation, early pass yields; two SRAM gates over the antenna limit under the strict count (run r24) |
 
 **Release 1.0** is commit 3283c2c with run r09, its clean closing run: `make signoff THREADS=8
 SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1` from a fresh clone of that commit with an empty build
@@ -62,6 +65,74 @@ on the die area.
 
 The block is one flat level, so the sign-off's own timing is its flat timing, and no separate
 flat-timing script is needed.
+
+## Release 2.2
+
+Release 2.2 mends an antenna fault of release 2.1's layout and changes nothing else of the
+design.
+
+- The router's antenna check and the kit's antenna deck both take a diode or driver as
+  protecting a gate at every metal layer, whichever layer joins the two. Counted only from the
+  joining layer, release 2.1's GDS (rebuilt as run r24) held two gates inside
+  `u_xdi1.u_macro` at a cumulative ratio of 221.1 from Metal4 up, against the technology LEF's
+  200. The SRAM's own wire behind a functional input pin takes up to 42% of that limit by the
+  kit's LEFs.
+- `flow/block_diodes.tcl` places an `sg13g2_antennanp` beside every SRAM input pin, in the
+  first row outside the macro's halo, and beside every gate that an SRAM output drives, ahead
+  of global routing and again in each repair round for the nets that the round split or
+  joined. Run r25 holds 974 such diodes. Nets driven by a tie cell get none
+  (`doc/backend.rst` section 7 gives the reason).
+- `scripts/antenna_strict.sh` checks the GDS with a run-time copy of the kit's antenna deck
+  in which a diffusion counts only from the metal layer that joins it, and every cumulative
+  ratio is held to 200. It runs in `make signoff` beside the sign-off (`make antenna_strict`),
+  and `make antenna_cases` in `make ci` runs it on five small cases with known verdicts. It
+  fails on release 2.1's layout (run r24: 2 gates, 221.1) and passes on release 2.2's (runs
+  r23, r25 and r26: 0 gates).
+
+**Release 2.2** is commit d1ca748 with run r26: `make signoff THREADS=8 SIGNOFF_RECORD=1
+SIGNOFF_RELEASE=1` from a fresh clone with an empty build folder, left alone until it ended.
+The sign-off gave `SIGNOFF PASS situla_idd: 30 passed; not applicable: frozen, levels, faults,
+record` (the record was written to `runs/signoff.csv`, equal to the committed file), and the
+release run beside it `SIGNOFF PASS situla_idd: 31 passed; not applicable: frozen, levels,
+faults`. Every own check ran inside the target and passed, and make exited 0, the strict
+antenna check of the GDS among them (0 gates flagged). The flow took 70 minutes to its
+views and the sign-off 30 minutes ("Run Record: r23 to r26, Release 2.2").
+
+The following table compares release 2.1 (run r21, whose figures run r22 repeats) with release
+2.2 (run r25). The bench figures (12,536 and 23,929 cycles), the mutants (90% and 85%) and the
+coverage (99.4% and 97.3%) of run r25 equal release 2.1's.
+
+| Item | Release 2.1 | Release 2.2 |
+|---|---|---|
+| Gates over the antenna limit of 200 under the strict count | 2 (221.1, inside `u_xdi1.u_macro`; run r24) | 0 |
+| Diodes beside SRAM pins and the gates they drive / from the router's repair | 0 / 178 (run r24) | 974 / 81 |
+| Power on the workload, typical corner (at most 81.0 mW) | 74.207 mW | 74.166 mW |
+| Setup at slow, func | +0.089 ns | +0.027 ns |
+| Hold at slow / typical / fast | +0.144 / +0.067 / +0.045 ns | +0.163 / +0.080 / +0.041 ns |
+| Setup at global route, flow estimate | -0.364 ns | -0.332 ns |
+| Clock slew at typical (at most 150 ps) | 48.6 ps | 50.6 ps |
+| Port registers from their clock's mean (at most 0.5 ns) | 0.185 ns | 0.171 ns |
+| Static IR drop, VDD / VSS (at most 3%) | 0.26% / 0.30% | 0.26% / 0.34% |
+| Placed cells, cell area | 50,399, 796,531 um2 | 51,273, 801,662 um2 |
+| DRC / LVS | 0 / clean | 0 / clean |
+
+Open in release 2.2, and what was not checked:
+
+- Setup at the slow corner is +0.027 ns, down from +0.089 ns. The worst path runs inside
+  `u_decoder.u_app` between registers, and its slack moved with the routes; no repair was
+  aimed at it.
+- Global route reads setup -0.332 ns on the flow's estimate before detailed routing, against
+  the -0.10 ns asked for in release 2.0. The routed rounds close it, and the estimate was not
+  recalibrated.
+- The SRAM clock lead is 1.18 ns on average, more than the plan's 1.0 ns.
+- Tie nets on SRAM pins carry no diode of their own; the strict check found none of their
+  gates over the limit in runs r23, r25 and r26.
+- The strict check names the instance that holds a flagged gate, not the pin or net behind it.
+- As in release 2.1: the bit error rate after 1 iteration at 5.0 dB, the mutant traces taken
+  on release 2.0's RTL, the phase-walk limits of `doc/interface.rst` 4.5 and the slew pass's
+  lookup of bracketed macro pins (see the list under Release 2.1).
+- Not checked, as before: the DRC deck's density rules and the SRAM insides; fast-corner SRAM
+  figures rest on the -55 C view.
 
 ## Release 2.1
 
@@ -293,8 +364,9 @@ from run r12's in 13 registers.
 
 ## Targets and results
 
-The table gives each target against the measured result of release 2.1, from run r21, which
-run r22 repeats (see Release 2.1), unless the row says otherwise.
+The table gives each target against the measured result of release 2.2, from run r25, unless
+the row says otherwise. Run r26, the clean run of release 2.2, repeats every figure (see
+Release 2.2).
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
@@ -303,19 +375,20 @@ run r22 repeats (see Release 2.1), unless the row says otherwise.
 | Standard cells after synthesis | about 31,000 (ceiling 62,000) | 38,883 | `1_synth` |
 | Utilization at placement start, padding not counted | 52%, fixed by the outline at RTL freeze | 51.50% | `5_gpl`, `scripts/check_routed.tcl` |
 | Outline | 1.6:1, notch of one fifth by one fifth | 2,407.20 x 1,504.44 um (3,621,488 um2), notch 481.44 x 302.40 um | `2_floorplan`, sign-off goals |
-| Setup WNS at slow, func, 5% OCV, extracted | 0 or better | +0.089 ns | sign-off slack |
-| Hold WNS at slow / typical / fast, func | 0 or better | +0.144 / +0.067 / +0.045 ns | sign-off slack |
-| Shift mode setup at slow / hold, worst corner | 0 or better | +5.672 ns / +0.045 ns | sign-off slack |
+| Setup WNS at slow, func, 5% OCV, extracted | 0 or better | +0.027 ns | sign-off slack |
+| Hold WNS at slow / typical / fast, func | 0 or better | +0.163 / +0.080 / +0.041 ns | sign-off slack |
+| Shift mode setup at slow / hold, worst corner | 0 or better | +5.758 ns / +0.041 ns | sign-off slack |
 | Slew, capacitance and fanout, every corner, both modes | no pin over | none over | sign-off electrical |
-| Port registers from their clock's mean arrival | 0.5 ns at most | 0.185 ns on clk_core, 0.050 ns on clk_sw (slow corner) | sign-off clocks |
-| Clock slew at typical | 150 ps at most | 48.6 ps | sign-off clocks |
-| SRAM clock pins ahead of the register mean, slow corner | about 1.0 ns | 1.044 to 1.314 ns (mean 1.189) | `scripts/clock_report.tcl` |
-| Static IR drop per rail, chip feeds 200 um apart | 3% | 0.26% on VDD (3.12 mV), 0.30% on VSS (3.58 mV) | sign-off ir |
-| Power on the workload at 116 MHz, typical corner | 81.0 mW at most | 74.21 mW | sign-off power |
+| Port registers from their clock's mean arrival | 0.5 ns at most | 0.171 ns on clk_core, 0.046 ns on clk_sw (slow corner) | sign-off clocks |
+| Clock slew at typical | 150 ps at most | 50.6 ps | sign-off clocks |
+| SRAM clock pins ahead of the register mean, slow corner | about 1.0 ns | 1.051 to 1.292 ns (mean 1.180) | `scripts/clock_report.tcl` |
+| Static IR drop per rail, chip feeds 200 um apart | 3% | 0.26% on VDD (3.14 mV), 0.34% on VSS (4.04 mV) | sign-off ir |
+| Power on the workload at 116 MHz, typical corner | 81.0 mW at most | 74.17 mW | sign-off power |
 | Global route overflow | 0 | 0 gcells | `8_grt` |
 | Router violations, antenna violations | 0 | 0, 0 | `9_recover`, sign-off routing and antenna |
+| Antenna ratio in the GDS, a diffusion counted from the metal layer that joins it | 200 at most (technology LEF) | 0 gates over | `scripts/antenna_strict.sh` (runs r23, r25, r26) |
 | DRC (kit deck) and LVS | clean | 0 DRC markers, LVS clean (SRAM insides and density rules not checked) | sign-off drc, lvs |
-| Non-leaf clock wire on Metal4 and Metal5 only | every net | 0 pieces below Metal4 on 637 nets (117,994.8 um on Metal4 and Metal5 with the leaves) | `scripts/check_routed.tcl` |
+| Non-leaf clock wire on Metal4 and Metal5 only | every net | 0 pieces below Metal4 on 637 nets (117,683.1 um on Metal4 and Metal5 with the leaves) | `scripts/check_routed.tcl` |
 | No block wire on a reserved Metal5 track | none | none, least clearance 0.22 um | `scripts/check_routed.tcl` |
 | Padding intact in the final placement | every padded cell | 6,535 cells, none without a free site | `scripts/check_routed.tcl` |
 | Notch free of cells and wires | empty | empty | `scripts/check_routed.tcl` |
@@ -324,11 +397,11 @@ run r22 repeats (see Release 2.1), unless the row says otherwise.
 | Coverage, lines / branches | 90% / 90% | 99.4% / 97.3% (98.8% / 96.6% by the locked bench alone) | sign-off coverage |
 | Scan chains | 8, 0 to 6 on clk_core, 7 on clk_sw | 7 chains of 750 to 751 and one of 66, shift test of the final netlist passes | `scripts/scan_shift.py` |
 | Hand-off views | LEF and Liberty per corner, read back | LEF and three Liberty files committed, equal to the run's, read-back checks pass | sign-off rebuilt, `make check_views` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (run r22, clean), release bars passed | `make signoff` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (run r26, clean), release bars passed | `make signoff` |
 
 ## Open items
 
-Deviations kept since release 1.0, and what was not checked (the open items of release 2.1 are
+Deviations kept since release 1.0, and what was not checked (the open items of release 2.2 are
 listed in its section above):
 
 - PHASE_STATES = 8 departs from the rule of the nearest cell count. Four states come nearer
@@ -338,9 +411,10 @@ listed in its section above):
 - The cell count is about a quarter over the 31,000 estimate, within the 62,000 ceiling.
 - The schedule needs a rule that the plan does not state: a first detector pass waits until an
   older burst has completed three passes (`doc/spec.rst` 3.3).
-- Not checked: the DRC deck's density rules (the sign-off notes that it left them out), the
-  insides of the kit's SRAM macros (black boxes to DRC and LVS), and antennas on the SRAM pins
-  beyond what the SRAM LEFs state. Fast-corner figures on SRAM paths rest on the kit's
+- Not checked: the DRC deck's density rules (the sign-off notes that it left them out) and the
+  insides of the kit's SRAM macros (black boxes to DRC and LVS). Antennas on the SRAM pins
+  are checked from release 2.2 on, by the strict antenna check of the GDS with the SRAMs'
+  layouts in place (`doc/backend.rst` section 7). Fast-corner figures on SRAM paths rest on the kit's
   fast_1p32V_m55C view, 15 C colder than the cells' corner. The flow's extraction uses the
   platform's nominal rule file scaled per corner as the sign-off scales it.
 
@@ -355,9 +429,10 @@ The test command, which CI runs, is:
     make ci
 
 It runs the sign-off checks of the sources (lock, design, bench, mutants, coverage), the
-four-state reset check, the source pause bench (`make pause_bench`), the flow through detailed
-placement, the floorplan and scan check, the scan shift simulation and the early sign-off of the
-placed database.
+four-state reset check, the source pause bench (`make pause_bench`), the strict antenna check
+on its five small cases (`make antenna_cases`), the flow through detailed placement, the
+floorplan and scan check, the scan shift simulation and the early sign-off of the placed
+database.
 
 `make signoff` builds the block from a clean checkout to GDS and the hand-off views and runs
 the full sign-off (`signoff/situla_idd.toml`) with the project's own checks on the result
@@ -365,7 +440,9 @@ beside it: the routed payload rules (`make check_routed`), the planted faults th
 those rules must catch (`make check_routed_faults`), the clock report on the extracted tree
 (`make clock_report`), the read-back checks of the hand-off views and their planted faults
 (`make check_views`, `make check_views_faults`), the scan shift simulation of the final netlist,
-the four-state reset check and the source pause bench. `make views_copy` copies the built LEF
+the four-state reset check and the source pause bench, and, as a job of its own beside them,
+the strict antenna check of the GDS (`make antenna_strict`, `doc/backend.rst` section 7), which
+took 13 to 14 minutes with 4 to 6 threads. `make views_copy` copies the built LEF
 and Liberty into `views/`, and `make layout_picture` draws the picture above. In run r10, release 1.0 took 70
 minutes to its views with 8 threads and its sign-off 28 minutes with 6 jobs.
 `SIGNOFF_RECORD=1` also writes `runs/signoff.csv`, and `SIGNOFF_RELEASE=1` runs the sign-off
